@@ -92,7 +92,7 @@ symbol over every sample of the burst:
 - D = Σ (−1)^i (I(i)I(i+1) + Q(i)Q(i+1)) for i from 0 to S − 2
 
 Both sums are exact and fit in 28 bits. The timing angle is
-A_t = atan2(2D, C), and the timing offset is τ = A_t >>> 7, in 1/256 of a
+A_t = atan2(D, C), and the timing offset is τ = A_t >>> 7, in 1/256 of a
 sample, from −256 to 255. Symbol n is taken at sample position 2n + τ/256.
 
 Frequency stage
@@ -102,13 +102,15 @@ The frequency stage works on the known symbols: the unique word (symbols 0 to
 31) and each pilot block. Each such stretch of consecutive known symbols is a
 segment.
 
-#. For each known symbol n, take the sample nearest its position,
-   r(n) = x(2n + ((τ + 128) >>> 8)).
+#. For each known symbol n, interpolate yI and yQ at sample position
+   2n + τ/256 exactly as the first pass does (see Interpolation), and take
+   r(n) = I + jQ with I = yI >>> 3 and Q = yQ >>> 3.
 #. Strip the modulation: with the symbol's pattern value p(n) = a + jb, where a
    and b are ±1, z(n) = r(n) · conj(p(n)) = (aI + bQ) + j(aQ − bI).
-#. Sum, over every pair of known symbols n and n − m in the same segment with m
-   from 1 to 8, R = Σ z(n) · conj(z(n − m)). The sum is exact and fits in 30
-   bits for each part.
+#. Sum R = Σ z(n) · conj(z(n − m)) over m from 1 to 8 and over every known
+   symbol n that lies at least 8 symbols after the first symbol of its
+   segment, so that n − m is in the same segment and every lag has the same
+   number of pairs. The sum is exact and fits in 30 bits for each part.
 #. The frequency angle is A_f = atan2(Im R, Re R), and the frequency word is
    F = (A_f × 7282) >>> 15, in 2^−16 cycles per symbol.
 
@@ -169,9 +171,13 @@ The engine reads the symbols back and handles each data symbol n in order.
 Phase interpolation
 ~~~~~~~~~~~~~~~~~~~
 
-- If n ≤ c(0), θ(n) = φ(0). If n ≥ c(P), θ(n) = φ(P).
-- Otherwise, with k = (n − 16) >>> 7 and d = (n − 16) mod 128,
-  Δ = wrap(φ(k + 1) − φ(k)) and θ(n) = wrap(φ(k) + ((Δ · d) >>> 7)).
+- If P = 0 or n ≤ c(0), θ(n) = φ(0).
+- Otherwise, with k the smaller of (n − 16) >>> 7 and P − 1, and
+  d = n − c(k), Δ = wrap(φ(k + 1) − φ(k)) and
+  θ(n) = wrap(φ(k) + ((Δ · d) >>> 7)).
+
+Beyond the last pilot block the phase is extrapolated along the last step, so d
+goes up to 262.
 
 With C and S from the table entry of −θ(n), the derotated symbol is
 

@@ -158,8 +158,8 @@ A skew of up to 4.2 words (168 ns) is therefore always absorbed, and a skew of
 4.5 words or more always gives an alignment error. Between the two the outcome
 depends on the clock phases.
 
-Once aligned, the core reads one row, made of the head word of each lane, in
-any cycle in which all four lanes hold a word. Lane N carries samples 4k + N of
+Once aligned, the core reads one row, made of the head word of each lane,
+whenever all four lanes hold a word, at most one row every two core cycles. Lane N carries samples 4k + N of
 the stream. A row of four markers is removed. A row in which some lanes hold a
 marker and others do not counts an alignment error and returns to search. A
 lane reset or an elastic-buffer overflow on any lane also returns to search,
@@ -238,6 +238,21 @@ after the event, and its pages are freed. Soft bits that it has already sent
 stay sent, and it ends without ``soft_last``.
 
 Clearing ``CONTROL.CAPTURE_ENABLE`` lets the burst under capture finish.
+
+Burst spacing
+~~~~~~~~~~~~~
+
+Each burst holds its pages from its header until the first correction pass has
+read them, so a run of long bursts followed by short ones can find every page
+taken even though the engines keep up on average. The gateway's burst plan must
+therefore leave a guard time between bursts. With two engines, no burst is
+dropped when each burst of S samples after the first is preceded by at least
+max(0, 211 − S/8) idle rows. With three engines the figure is 144 in place of
+211. Back-to-back bursts of one length need no guard time from 344 samples up
+with two engines. These rules come from the cycle model of the burst flow
+(``model/schedule.py``), searched over some 40,000 sequences. They are not a
+proof. A burst that finds no page is dropped and counted as the capture rules
+say.
 
 Symbols in a burst
 ~~~~~~~~~~~~~~~~~~
@@ -456,7 +471,8 @@ Each reset is asserted by its pin going low and is taken into its own domain
 through a two-stage synchronizer on that domain's clock, so each domain enters
 and leaves reset on its own clock edges, two or three edges after the pin
 changes. Every register takes its reset synchronously, so the domain's clock
-must run while its reset is low. A reset never clears a register of another
+must run while its reset is low. The lane clocks must also run during a core
+reset, since each lane clears its half of its buffer on its own clock. A reset never clears a register of another
 domain directly: what another domain must clear, it clears on its own clock
 from a synchronized status.
 
@@ -481,9 +497,12 @@ engines, the soft-bit port, the counters and the arrival sequence number. The
 soft-bit outputs go low on the ``core_clk`` edge at which the core enters
 reset. A burst cut short by the reset ends without ``soft_last``. Each lane
 clears its half of its elastic buffer and writes nothing while it sees the core
-in reset. AXI registers keep their values, ``RESET_STATUS`` reads 1, and
-accesses to core registers answer SLVERR until the core-reset status has
-crossed back into ``axi_clk``.
+in reset. AXI registers keep their values. The core-reset status reaches the
+AXI domain through a two-stage synchronizer, so from at most two ``axi_clk``
+edges after the core enters reset until at most two ``axi_clk`` edges after it
+leaves reset, ``RESET_STATUS`` reads 1 and accesses to core registers answer
+SLVERR. An access in the two edges before that window opens is answered as if
+the core were running, with the value that the core register holds in reset.
 
 An AXI reset alone clears every AXI register, so ``CAPTURE_ENABLE`` falls and
 the patterns and radii return to their reset values. A burst under capture is
