@@ -25,3 +25,7 @@ include flow/flow.mk
 
 clean:
 	rm -rf build/barwon_bdm build/signoff
+
+# Continuous integration: every step above in order, then a summary line
+ci:
+	bash scripts/ci.sh

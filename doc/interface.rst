@@ -494,7 +494,7 @@ from a synchronized status.
 
 A core reset alone clears alignment, capture, the page pool, the estimator, the
 engines, the soft-bit port, the counters and the arrival sequence number. The
-soft-bit outputs go low on the ``core_clk`` edge at which the core enters
+soft-bit outputs go low on the first ``core_clk`` edge after the core enters
 reset. A burst cut short by the reset ends without ``soft_last``. Each lane
 clears its half of its elastic buffer and writes nothing while it sees the core
 in reset. AXI registers keep their values. The core-reset status reaches the

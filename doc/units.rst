@@ -257,7 +257,9 @@ engine, and the oldest goes to the lowest-numbered idle engine.
      - 16
      - F, signed
 
-Both the timing and the frequency stage use ``cordic_vector`` (``clock``,
+The frequency stage interpolates its known symbols with its own
+``farrow_interpolator``, the same module as the engines use. Both the timing
+and the frequency stage use ``cordic_vector`` (``clock``,
 ``reset``, ``start``, ``x_in``, ``y_in``, both 32-bit signed, ``done``,
 ``angle``), which takes one iteration a cycle and raises ``done`` for one cycle.
 

@@ -276,15 +276,18 @@ def segment_centre(k):
     return 16 + PILOT_SPACING * k
 
 
-def is_data_symbol(n):
+# A pilot block that the burst does not hold whole carries data
+def is_data_symbol(n, symbols):
     if n < UNIQUE_WORD_SYMBOLS:
         return False
+    block = n // PILOT_SPACING
     offset = n % PILOT_SPACING
-    return not (n >= PILOT_SPACING and PILOT_START <= offset < PILOT_START + PILOT_SYMBOLS)
+    in_block = PILOT_START <= offset < PILOT_START + PILOT_SYMBOLS
+    return not (1 <= block <= pilot_blocks(symbols) and in_block)
 
 
 def data_symbols(symbols):
-    return [n for n in range(symbols) if is_data_symbol(n)]
+    return [n for n in range(symbols) if is_data_symbol(n, symbols)]
 
 
 # Interpolate the pilot phases, extrapolating beyond the last pilot block

@@ -1,0 +1,58 @@
+#!/bin/bash
+# Continuous integration steps
+set -u
+cd "$(dirname "$0")/.."
+
+PYTHON=${PYTHON:-/usr/bin/python3}
+CONFIG=signoff/barwon_bdm.toml
+passed=0
+failed=0
+failures=""
+
+# Run one step and count its result
+step() {
+    local name=$1
+    shift
+    echo "=== step $name: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== step $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "=== step $name FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+# Sign-off groups, judged by the command's own verdict
+signoff_step() {
+    local log=$1
+    shift
+    signoff "$@" 2>&1 | tee "$log"
+    local status=${PIPESTATUS[0]}
+    if [ "$status" -ne 0 ]; then
+        return 1
+    fi
+    tail -1 "$log" | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"
+}
+
+mkdir -p build/ci
+
+# Reference model and committed cases
+step model env PYTHONDONTWRITEBYTECODE=1 "$PYTHON" -m pytest -q -p no:cacheprovider model
+
+# Specification's lock, design description, testbench and mutants
+step signoff-function signoff_step build/ci/function.log run "$CONFIG" --only lock,design,bench,mutants
+
+# Flow through placement, the floorplan rules and their own failing case
+step flow make place
+step floorplan-rules make check-floorplan
+step floorplan-rules-fail make check-floorplan-test
+
+# Constraints and taps on the placed database
+step signoff-early signoff_step build/ci/early.log run "$CONFIG" --early build/barwon_bdm/placed.odb
+
+echo "failed steps:${failures:- none}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
