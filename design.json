@@ -99,7 +99,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=mixed",
+      "+test=alternate",
+      "+test=short",
+      "+test=pool",
+      "+test=lengths",
+      "+test=skew",
+      "+test=lane_reset",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=resets_together +seed=1",
+      "+test=registers"
     ]
   },
   "spec": "doc/interface.rst",

@@ -42,6 +42,9 @@ mkdir -p build/ci
 # Reference model and committed cases
 step model env PYTHONDONTWRITEBYTECODE=1 "$PYTHON" -m pytest -q -p no:cacheprovider model
 
+# Generated rotation table rows
+step rotation-table "$PYTHON" scripts/rotation_table_rows.py --check
+
 # Specification's lock, design description, testbench and mutants
 step signoff-function signoff_step build/ci/function.log run "$CONFIG" --only lock,design,bench,mutants
 

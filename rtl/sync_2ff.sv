@@ -1,0 +1,28 @@
+// Two-flop synchronizer
+
+module sync_2ff #(
+    parameter int WIDTH = 1
+) (
+    input  logic             clock,
+    input  logic             clear,
+    input  logic [WIDTH-1:0] data_in,
+    output logic [WIDTH-1:0] data_out
+);
+
+    logic [WIDTH-1:0] stage1;
+    logic [WIDTH-1:0] stage2;
+
+    // Sample, then resolve
+    always_ff @(posedge clock) begin
+        if (clear) begin
+            stage1 <= '0;
+            stage2 <= '0;
+        end else begin
+            stage1 <= data_in;
+            stage2 <= stage1;
+        end
+    end
+
+    assign data_out = stage2;
+
+endmodule
