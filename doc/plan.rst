@@ -2,7 +2,7 @@ Barwon-BDM implementation plan
 ==============================
 
 Barwon-BDM is built as one flat level, ``barwon_bdm``, in sky130hd with
-``core_clk`` at 12.0 ns. It holds about 35,000 cells and eight
+``core_clk`` at 12.0 ns. It was planned at about 35,000 cells (118,000 at the first synthesis) and eight
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, or nine with a third correction
 engine. Data moves from west to east. The four lanes write their elastic
 buffers at the west pins, the core aligns them and captures each burst into
@@ -33,33 +33,33 @@ logic area A_logic, the core area, width and height are
 - W = sqrt(1.5 x A_core)
 - H = sqrt(A_core / 1.5)
 
-A_logic is a parameter. Until the first synthesis gives its figure, the plan
-uses 0.35 mm2 (about 10 um2 a cell). Update the results below from the first
-synthesis, and size the outline by the formula, never by hand.
+A_logic is taken from the synthesized netlist. The floorplan script sizes the
+outline by this formula from the netlist's own area, never by hand. The first
+full-size synthesis with two engines (run ``synth-1`` in the run table) gave
+117,960 cells and 2.969 mm2 of instances, of which 0.693 mm2 is logic, about
+twice the 0.35 mm2 first estimated.
 
-.. list-table:: Outline for 0.35 mm2 of logic (to be updated from the first synthesis)
+.. list-table:: Outline from the first synthesis (two engines)
    :header-rows: 1
 
-   * - Engines
-     - Macros n
-     - Macro area (mm2)
-     - Core area (mm2)
-     - Width W (um)
-     - Height H (um)
-   * - 2
-     - 8
-     - 2.276
-     - 5.709
-     - 2,926
-     - 1,951
-   * - 3
-     - 9
-     - 2.561
-     - 6.327
-     - 3,081
-     - 2,054
+   * - Item
+     - Value
+   * - Macro area
+     - 2.276 mm2 (8 macros)
+   * - Logic area
+     - 0.693 mm2
+   * - Core area
+     - 6.448 mm2
+   * - Core
+     - 3,111 um x 2,073 um
+   * - Die
+     - 3,131 um x 2,094 um
+   * - Logic channels
+     - 361.5 um each
+   * - West strip
+     - 922 um
 
-The standard cells then take about a tenth of the area that the macros leave
+The standard cells then take about a sixth of the area that the macros leave
 free. That space is needed for the channels' wiring, scan, buffering and hold
 repair, so channel congestion, not cell area, is what you watch at placement.
 
@@ -70,12 +70,12 @@ Four macros in a row need more than the core's width, so the macros stand in a
 grid of three columns and three rows in the east part of the core. The columns
 are one macro wide with gaps of 60 um between them and 20 um to the east edge of
 the core, so the grid is 2,189.3 um wide. The rest of the width, W less
-2,189.3 um, is the west strip (737 um, or 892 um with a third engine).
+2,189.3 um, is the west strip (922 um at the first synthesis).
 
 The rows are one macro tall. A port 0 channel of 50 um lies between the south
 row and the south edge and another between the north row and the north edge.
 The two logic channels share the rest of the height, (H less 1,349.5 um) / 2
-each, which is 300.7 um (352.2 um with a third engine). Channel 1 lies between
+each, which is 361.5 um at the first synthesis. Channel 1 lies between
 rows 0 and 1, and channel 2 between rows 1 and 2. The floorplan script moves
 each row so that its top edge lies 0.8 um above a multiple of 6.9 um, an offset
 at which SRAM edges have routed cleanly in sky130hd, so a row moves by at most

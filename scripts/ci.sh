@@ -48,13 +48,15 @@ step rotation-table "$PYTHON" scripts/rotation_table_rows.py --check
 # Specification's lock, design description, testbench and mutants
 step signoff-function signoff_step build/ci/function.log run "$CONFIG" --only lock,design,bench,mutants
 
-# Flow through placement, the floorplan rules and their own failing case
-step flow make place
-step floorplan-rules make check-floorplan
-step floorplan-rules-fail make check-floorplan-test
+# Flow through global placement and scan stitching
+step flow make stitch
 
-# Constraints and taps on the placed database
-step signoff-early signoff_step build/ci/early.log run "$CONFIG" --early build/barwon_bdm/placed.odb
+# Floorplan and scan rules on the globally placed database, and their own failing case
+step floorplan-rules make ci-floorplan-rules
+step floorplan-rules-fail make ci-floorplan-rules-fail
+
+# Constraints and taps on the globally placed database
+step signoff-early signoff_step build/ci/early.log run "$CONFIG" --early build/barwon_bdm/stitch.odb
 
 echo "failed steps:${failures:- none}"
 echo "ci: $passed passed, $failed failed"

@@ -1,0 +1,116 @@
+# Barwon-BDM physical flow
+
+include flow/settings.mk
+
+# Tools and kits, where the environment does not name them
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+export PYTHON_EXE ?= /opt/eda/bin/python3
+
+FLOW_BUILD ?= build/barwon_bdm
+FLOW_THREADS ?= 8
+FLOW_STAMPS = $(FLOW_BUILD)/stamps
+RTL_FILES ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SRAM_VIEWS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+
+export PLATFORM_DIR
+export FLOW_SCRIPTS = flow/scripts
+export SDC_FILE = constraints/func.sdc
+export SRAM_LIB = $(FLOW_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+export REPORTS_DIR = $(FLOW_BUILD)/reports
+
+# Key each stage on the content of its inputs and the key of the stage before
+# The checkout is laid anew for every run, so file dates say nothing.
+content_key = $(shell (echo $(1); cat $(2) /dev/null) | sha1sum | cut -c1-16)
+synth_key := $(call content_key,,$(RTL_FILES) flow/config.mk)
+floorplan_key := $(call content_key,$(synth_key),$(SDC_FILE) flow/settings.mk flow/scripts/load.tcl flow/scripts/floorplan.tcl)
+scan_key := $(call content_key,$(floorplan_key),flow/scripts/scan.tcl)
+pdn_key := $(call content_key,$(scan_key),flow/scripts/pdn.tcl)
+tap_key := $(call content_key,$(pdn_key),flow/scripts/tap.tcl)
+global_place_key := $(call content_key,$(tap_key),flow/scripts/global_place.tcl)
+stitch_key := $(call content_key,$(global_place_key),flow/scripts/stitch.tcl)
+place_key := $(call content_key,$(stitch_key),flow/scripts/place.tcl)
+report_key := $(call content_key,$(place_key),flow/scripts/report.tcl flow/scripts/image.py)
+
+# Run one stage after synthesis: script, input database, output database
+define run_stage
+	@mkdir -p $(FLOW_BUILD)/logs $(REPORTS_DIR) $(FLOW_STAMPS)
+	@echo "Running $(1) on $(2)"
+	INPUT_DB=$(2) OUTPUT_DB=$(3) openroad -exit -no_init -threads $(FLOW_THREADS) flow/scripts/$(1).tcl \
+	    > $(FLOW_BUILD)/logs/$(1).log 2>&1 || (tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1)
+	@rm -f $(FLOW_STAMPS)/$(1).*
+	@touch $@
+endef
+
+.PHONY: synth floorplan scan pdn tap global_place stitch place flow-reports check-floorplan check-floorplan-test
+
+synth: $(FLOW_STAMPS)/synth.$(synth_key)
+floorplan: $(FLOW_STAMPS)/floorplan.$(floorplan_key)
+scan: $(FLOW_STAMPS)/scan.$(scan_key)
+pdn: $(FLOW_STAMPS)/pdn.$(pdn_key)
+tap: $(FLOW_STAMPS)/tap.$(tap_key)
+global_place: $(FLOW_STAMPS)/global_place.$(global_place_key)
+stitch: $(FLOW_STAMPS)/stitch.$(stitch_key)
+place: $(FLOW_STAMPS)/report.$(report_key)
+flow-reports: $(FLOW_STAMPS)/report.$(report_key)
+
+# Copy the SRAM views without the pin slew limit, and with a gate area on each input for antenna repair
+# Synthesis runs in a clean ORFS work folder, so that ORFS's own date checks cannot skip it.
+$(FLOW_STAMPS)/synth.$(synth_key):
+	@mkdir -p $(FLOW_BUILD)/views $(FLOW_BUILD)/logs $(FLOW_STAMPS)
+	sed '/max_transition *: *0.04 *;/d' $(SRAM_VIEWS)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib > $(SRAM_LIB)
+	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' \
+	    $(SRAM_VIEWS)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef > $(FLOW_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+	rm -rf $(FLOW_BUILD)/orfs
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_BUILD)/orfs \
+	    VIEWS_DIR=$(FLOW_BUILD)/views VERILOG_FILES="$(RTL_FILES)" synth > $(FLOW_BUILD)/logs/synth.log 2>&1
+	cp $(FLOW_BUILD)/orfs/results/sky130hd/barwon_bdm/base/1_synth.odb $(FLOW_BUILD)/synth.odb
+	cp $(FLOW_BUILD)/orfs/results/sky130hd/barwon_bdm/base/1_2_yosys.v $(FLOW_BUILD)/1_synth.v
+	@rm -f $(FLOW_STAMPS)/synth.*
+	@touch $@
+
+$(FLOW_STAMPS)/floorplan.$(floorplan_key): $(FLOW_STAMPS)/synth.$(synth_key)
+	$(call run_stage,floorplan,$(FLOW_BUILD)/synth.odb,$(FLOW_BUILD)/floorplan.odb)
+
+$(FLOW_STAMPS)/scan.$(scan_key): $(FLOW_STAMPS)/floorplan.$(floorplan_key)
+	$(call run_stage,scan,$(FLOW_BUILD)/floorplan.odb,$(FLOW_BUILD)/scan.odb)
+
+$(FLOW_STAMPS)/pdn.$(pdn_key): $(FLOW_STAMPS)/scan.$(scan_key)
+	$(call run_stage,pdn,$(FLOW_BUILD)/scan.odb,$(FLOW_BUILD)/pdn.odb)
+
+$(FLOW_STAMPS)/tap.$(tap_key): $(FLOW_STAMPS)/pdn.$(pdn_key)
+	$(call run_stage,tap,$(FLOW_BUILD)/pdn.odb,$(FLOW_BUILD)/tap.odb)
+
+$(FLOW_STAMPS)/global_place.$(global_place_key): $(FLOW_STAMPS)/tap.$(tap_key)
+	$(call run_stage,global_place,$(FLOW_BUILD)/tap.odb,$(FLOW_BUILD)/global_place.odb)
+
+$(FLOW_STAMPS)/stitch.$(stitch_key): $(FLOW_STAMPS)/global_place.$(global_place_key)
+	$(call run_stage,stitch,$(FLOW_BUILD)/global_place.odb,$(FLOW_BUILD)/stitch.odb)
+
+$(FLOW_STAMPS)/place.$(place_key): $(FLOW_STAMPS)/stitch.$(stitch_key)
+	$(call run_stage,place,$(FLOW_BUILD)/stitch.odb,$(FLOW_BUILD)/placed.odb)
+
+# Report timing, area and congestion, and draw the placement from a listing of its shapes
+$(FLOW_STAMPS)/report.$(report_key): $(FLOW_STAMPS)/place.$(place_key)
+	$(call run_stage,report,$(FLOW_BUILD)/placed.odb,$(REPORTS_DIR)/placed.txt)
+	IMAGE_SOURCE=$(REPORTS_DIR)/placed.txt IMAGE_FILE=$(REPORTS_DIR)/placed.png $(PYTHON_EXE) flow/scripts/image.py
+
+# Hold the placed design to the floorplan and scan rules
+check-floorplan: place
+	FLOORPLAN_DB=$(FLOW_BUILD)/floorplan.odb PLACED_DB=$(FLOW_BUILD)/placed.odb \
+	    openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
+
+# Show that the floorplan check fails on a placed design with one SRAM flipped
+check-floorplan-test: place
+	@mkdir -p $(FLOW_BUILD)/checks
+	PLACED_DB=$(FLOW_BUILD)/placed.odb FLIPPED_DB=$(FLOW_BUILD)/checks/flipped.odb \
+	    openroad -exit -no_init tests/flip_macro.tcl > $(FLOW_BUILD)/checks/flip.log 2>&1
+	FLOORPLAN_DB=$(FLOW_BUILD)/floorplan.odb PLACED_DB=$(FLOW_BUILD)/checks/flipped.odb \
+	    openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl > $(FLOW_BUILD)/checks/flipped.txt 2>&1; \
+	    status=$$?; grep "^FAIL\|CHECK" $(FLOW_BUILD)/checks/flipped.txt; \
+	    if [ $$status -ne 0 ] && grep -q "^FAIL orientation" $(FLOW_BUILD)/checks/flipped.txt; then \
+	        echo "check-floorplan-test: 1 passed, 0 failed"; \
+	    else \
+	        echo "check-floorplan-test: 0 passed, 1 failed (the check did not catch the flipped SRAM)"; exit 1; \
+	    fi

@@ -1,0 +1,30 @@
+# Repair and detailed placement
+
+source $::env(FLOW_SCRIPTS)/load.tcl
+estimate_parasitics -placement
+
+# Repair slew, capacitance and fanout at both corners and in both modes
+# Scan enable and test mode are released for this step, so that their nets are buffered for shift, and held again for timing repair.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# Legalize
+# conb_1 beside some cells breaks npc.2, so it keeps a site free on each side.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+
+# Repair setup at both corners
+# Hold waits for the clock tree, since ideal clocks show none of the lane insertion that hold must cover.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+write_db $::env(OUTPUT_DB)
