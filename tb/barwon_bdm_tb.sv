@@ -477,6 +477,7 @@ module barwon_bdm_tb;
   int entry_state [ENTRY_SIZE];
   int entry_received [ENTRY_SIZE];
   bit entry_may_drop [ENTRY_SIZE];
+  int entry_compare [ENTRY_SIZE];
   longint entry_header_row [ENTRY_SIZE];
   longint entry_first_cycle [ENTRY_SIZE];
   longint entry_last_cycle [ENTRY_SIZE];
@@ -510,6 +511,7 @@ module barwon_bdm_tb;
     entry_state[entry] = ENTRY_PENDING;
     entry_received[entry] = 0;
     entry_may_drop[entry] = 1'b0;
+    entry_compare[entry] = 0;
     entry_header_row[entry] = -1;
     entry_first_cycle[entry] = -1;
     entry_last_cycle[entry] = -1;
@@ -541,6 +543,9 @@ module barwon_bdm_tb;
     return count;
   endfunction
 
+  // Words of the bursts that are checked against each other rather than against the case
+  logic [27:0] compare_words [2][$];
+
   // Check one soft-bit word that moved
   task automatic take_word(input logic [3:0] tag, input logic [27:0] value);
     int entry;
@@ -563,7 +568,15 @@ module barwon_bdm_tb;
     if (index >= burst_word_count[burst])
       fail($sformatf("extra soft word %0d for tag %0d (burst of %0d words)", index, tag, burst_word_count[burst]));
     expected = expect_word[burst_word_base[burst] + index];
-    if (value !== expected[27:0])
+
+    // Hold a compared burst's flags and count to the case, and keep its LLRs
+    if (entry_compare[entry] != 0) begin
+      if (value[27:24] !== expected[27:24])
+        fail($sformatf("tag %0d word %0d: got count %0d first %0d last %0d, expected count %0d first %0d last %0d (%s burst %0d)",
+                       tag, index, value[25:24], value[26], value[27], expected[25:24], expected[26], expected[27],
+                       burst_case[burst], burst));
+      compare_words[entry_compare[entry] - 1].push_back(value);
+    end else if (value !== expected[27:0])
       fail($sformatf("tag %0d word %0d: got llr %06h count %0d first %0d last %0d, expected llr %06h count %0d first %0d last %0d (%s burst %0d)",
                      tag, index, value[23:0], value[25:24], value[26], value[27],
                      expected[23:0], expected[25:24], expected[26], expected[27],
@@ -1390,11 +1403,12 @@ module barwon_bdm_tb;
     check_idle_status();
   endtask
 
-  // Run: back-to-back 512-sample bursts, then 256-sample bursts with three idle rows between
+  // Run: back-to-back 512-sample bursts, then 256-sample bursts with idle and broken rows between
   task automatic run_short();
     int first;
     int last;
     int shortest;
+    logic [71:0] row;
     require_case("short", first);
     last = bursts_loaded;
     require_case("lengths", shortest);
@@ -1404,10 +1418,23 @@ module barwon_bdm_tb;
     void'(feed_case(first, last));
     note($sformatf("case short, %0d bursts back to back", last - first));
     for (int k = 0; k < 8; k++) begin
-      feed_idle(3);
+      feed_idle(3 + k);
       void'(feed_burst(shortest));
     end
-    note("8 bursts of 256 samples with 3 idle rows before each");
+    note("8 bursts of 256 samples with 3 to 10 idle rows before each");
+
+    // Put an idle word into every buffer slot of every lane, inside rows that are broken
+    // A row with one idle lane ends nothing and counts no header error. Sixteen rows for each lane
+    // cover its eight slots even where a marker row falls among them.
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int k = 0; k < 16; k++) begin
+        row = random_data_row();
+        row[18 * lane + 16] = 1'b0;
+        feed_raw_row(row);
+      end
+      void'(feed_burst(shortest));
+    end
+    note("64 broken rows with one idle lane, in groups of 16 before 4 bursts of 256 samples");
     wait_bursts(1000.0);
     check_burst_counters(0, 0);
     check_counter(HEADER_ERRORS, 0);
@@ -1509,6 +1536,48 @@ module barwon_bdm_tb;
     check_burst_counters(total_dropped, 0);
     check_counter(HEADER_ERRORS, 0);
     check_lane_counters_zero();
+
+    // Fill all six pages while soft_ready holds every engine
+    fill_pool(first + 2, last, total_dropped);
+    check_burst_counters(total_dropped, 0);
+    check_counter(HEADER_ERRORS, 0);
+    check_lane_counters_zero();
+  endtask
+
+  // Hold soft_ready low until each engine holds a burst, then send short bursts until the six pages are
+  // full and four more; the bursts in the pages must leave whole once soft_ready rises, and the four never
+  task automatic fill_pool(input int first, input int last, inout int total_dropped);
+    int entry;
+    int held;
+    logic [31:0] value;
+    ready_mode = READY_MANUAL;
+    core_edge_middle();
+    soft_ready = 1'b0;
+    feed_idle(8);
+    for (int engine = 0; engine < engines; engine++) void'(feed_burst(first + engine));
+    wait_stream(20.0);
+    read_register(ADDRESS_STATUS, value);
+    if (value[6:4] != 3'((1 << engines) - 1))
+      fail($sformatf("STATUS reads %08h with soft_ready low, where every engine should hold a burst", value));
+
+    // Only 512-sample bursts follow, so each takes one page
+    held = 0;
+    for (int k = 0; k < 10; k++) begin
+      entry = feed_burst(first + engines + k % (last - first - engines));
+      if (burst_samples(entry_burst[entry]) > 1024) fail("fill_pool needs bursts of one page");
+      if (k >= 6) entry_state[entry] = ENTRY_DROPPED;
+      else held++;
+    end
+    wait_stream(2.0);
+    total_dropped += 4;
+    check_counter(BURSTS_DROPPED, total_dropped);
+    check_counter(BURSTS_SENT, bursts_completed);
+    note($sformatf("%0d bursts wait in the six pages and 4 were dropped while soft_ready is low", held));
+
+    // Release the port
+    ready_mode = READY_RANDOM;
+    wait_bursts(500.0);
+    check_idle_status();
   endtask
 
   // Run: odd and limit lengths, header errors and aborts, then the patterns case
@@ -1522,6 +1591,8 @@ module barwon_bdm_tb;
     int entry;
     int header_errors;
     int aborted;
+    int apsk_burst;
+    int differing;
     logic [15:0] format;
     logic [71:0] row;
     require_case("lengths", first);
@@ -1582,16 +1653,29 @@ module barwon_bdm_tb;
     check_counter(HEADER_ERRORS, header_errors);
     check_burst_counters(0, aborted);
 
-    // Abort a burst on an idle row
+    // Abort a burst on an idle row, with the next header in the row after it
     void'(feed_partial_burst(first + 1, 10));
     feed_idle(1);
     aborted++;
-    note("an idle row inside a burst");
-    wait_stream(20.0);
+    void'(feed_burst(first + 2));
+    note("an idle row inside a burst, then a header at once");
+    wait_bursts(200.0);
     check_counter(HEADER_ERRORS, header_errors);
     check_burst_counters(0, aborted);
 
-    // Abort a burst on a broken row, which also ends the hunt for a header
+    // Abort a burst on a broken row in its second page, which also ends the hunt for a header
+    void'(feed_partial_burst(first + 2, 300));
+    row = random_data_row();
+    row[71:36] = 36'h0;
+    feed_raw_row(row);
+    aborted++;
+    void'(feed_burst(first + 4));
+    note("a broken row in the second page of a burst, then a header at once");
+    wait_bursts(200.0);
+    check_counter(HEADER_ERRORS, header_errors);
+    check_burst_counters(0, aborted);
+
+    // Abort a burst on a broken row in its first page
     void'(feed_partial_burst(first, 20));
     row = random_data_row();
     row[71:36] = 36'h0;
@@ -1626,6 +1710,32 @@ module barwon_bdm_tb;
     check_counter(HEADER_ERRORS, header_errors);
     check_lane_counters_zero();
     check_idle_status();
+
+    // Send one 16APSK burst to each engine at ring radii that no case uses: both must give the same words
+    // An inner radius of 70 against the outer 82 puts many symbols near the boundary between the rings,
+    // where the ring term R2^2 - R1^2 (1,824, with low bits unlike those of both cases) sets unlimited LLRs.
+    apsk_burst = first_patterns + 3;
+    if (burst_modulation[apsk_burst] != 2) fail("case patterns has no 16APSK burst in place");
+    write_register(ADDRESS_APSK_RADIUS, 32'h0052_0046, 4'hF, RESPONSE_OKAY);
+    compare_words[0].delete();
+    compare_words[1].delete();
+    entry = feed_burst(apsk_burst);
+    entry_compare[entry] = 1;
+    entry = feed_burst(apsk_burst);
+    entry_compare[entry] = 2;
+    note("one 16APSK burst twice back to back, the second to the other engine, at radii 70 and 82");
+    wait_bursts(500.0);
+    differing = 0;
+    for (int k = 0; k < burst_word_count[apsk_burst]; k++) begin
+      if (compare_words[0][k] !== compare_words[1][k])
+        fail($sformatf("word %0d of a 16APSK burst sent twice at radii 70 and 82: llr %06h, then %06h", k,
+                       compare_words[0][k][23:0], compare_words[1][k][23:0]));
+      if (compare_words[0][k] !== expect_word[burst_word_base[apsk_burst] + k][27:0]) differing++;
+    end
+    if (differing == 0) fail("the radii 70 and 82 changed no soft word of the 16APSK burst");
+    note($sformatf("both engines agree, and %0d of %0d words differ from those at the case's radii", differing,
+                   burst_word_count[apsk_burst]));
+    check_burst_counters(0, aborted);
 
     // Restore the reset values
     write_register(ADDRESS_UW_LO, UW_LO_RESET, 4'hF, RESPONSE_OKAY);
@@ -1749,30 +1859,53 @@ module barwon_bdm_tb;
       end
     end
 
-    // Force an overflow on lane 0 by pausing the other lane clocks in mid-burst
-    relocate_lanes(7.0, 19.0, 26.0, 33.0, 0, 0, 0, 0);
-    feed_align();
-    victim = feed_burst(first + 6);
-    entry_state[victim] = ENTRY_ABORTED;
-    feed_align();
-    follower = feed_burst(first + 7);
-    while (entry_header_row[victim] < 0) @(posedge lane_clk[0]);
-    wait_row(entry_header_row[victim] + 20);
-    note("lanes 1 to 3 pause for ten words in mid-burst, then lane 0 does");
-    for (int lane = 1; lane < LANES; lane++) begin
-      @(posedge lane_clk[lane]);
-      lane_stretch[lane] = 10.0 * lane_period[lane];
+    // Force an overflow on each lane in turn by pausing the other lane clocks in mid-burst
+    for (int overflow_lane = 0; overflow_lane < LANES; overflow_lane++) begin
+      case (overflow_lane)
+        0: relocate_lanes(7.0, 19.0, 26.0, 33.0, 0, 0, 0, 0);
+        1: relocate_lanes(28.0, 3.0, 15.0, 36.0, 0, 0, 0, 0);
+        2: relocate_lanes(12.0, 31.0, 5.0, 22.0, 0, 0, 0, 0);
+        default: relocate_lanes(34.0, 9.0, 18.0, 1.0, 0, 0, 0, 0);
+      endcase
+      feed_align();
+      victim = feed_burst(first + 6);
+      entry_state[victim] = ENTRY_ABORTED;
+      feed_align();
+      follower = feed_burst(first + 7);
+      while (entry_header_row[victim] < 0) @(posedge lane_clk[0]);
+      wait_row(entry_header_row[victim] + 20);
+      note($sformatf("the lanes other than lane %0d pause for ten words in mid-burst, then lane %0d does",
+                     overflow_lane, overflow_lane));
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane != overflow_lane) begin
+          @(posedge lane_clk[lane]);
+          lane_stretch[lane] = 10.0 * lane_period[lane];
+        end
+      end
+      repeat (14) @(posedge lane_clk[overflow_lane]);
+      lane_stretch[overflow_lane] = 10.0 * lane_period[overflow_lane];
+      wait_bursts(300.0);
+
+      // Count one or two overflows on the running lane and none on the paused ones
+      // The running lane overflows once while its buffer fills. Its view of the read pointer then falls
+      // in steps of several words while the core drains the buffer, so it can meet eight words once more.
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane == overflow_lane) begin
+          read_counter(OVERFLOWS_LANE0 + lane, value);
+          if (value < 1 || value > 2)
+            fail($sformatf("OVERFLOWS_LANE%0d reads %0d after one overflow, expected 1 or 2", lane, value));
+          note($sformatf("%0d overflows counted on lane %0d", value, lane));
+        end else begin
+          check_counter(OVERFLOWS_LANE0 + lane, 0);
+        end
+      end
+      check_counter(BURSTS_ABORTED, 1);
+      check_counter(BURSTS_ACCEPTED, 2);
+      check_counter(BURSTS_DROPPED, 0);
+      check_counter(BURSTS_SENT, 1);
+      check_counter(HEADER_ERRORS, 0);
+      check_counter(SOFT_WORDS, words_moved);
     end
-    repeat (14) @(posedge lane_clk[0]);
-    lane_stretch[0] = 10.0 * lane_period[0];
-    wait_bursts(300.0);
-    read_counter(OVERFLOWS_LANE0, value);
-    if (value == 0) fail("no overflow counted on lane 0 while the other lanes paused");
-    note($sformatf("%0d overflows on lane 0", value));
-    check_counter(BURSTS_ABORTED, 1);
-    check_counter(BURSTS_ACCEPTED, 2);
-    check_counter(BURSTS_SENT, 1);
-    check_counter(SOFT_WORDS, words_moved);
   endtask
 
   // Run: each lane reset alone in mid-burst, and the first word after a lane reset
@@ -2561,7 +2694,8 @@ module barwon_bdm_tb;
     real limit_us;
     #2;
     case (test_name)
-      "workload", "mixed", "lengths", "pool": limit_us = 800.0;
+      "lengths": limit_us = 1100.0;
+      "workload", "mixed", "pool": limit_us = 800.0;
       "alternate", "short", "skew", "lane_reset", "resets_together": limit_us = 500.0;
       default: limit_us = 300.0;
     endcase

@@ -12,7 +12,7 @@ in sky130hd with `core_clk` at 83.3 MHz (12.0 ns), eight
 
 ![Global placement](doc/images/placement.png)
 
-The picture shows the global placement of run `place-1`: the lane, capture,
+The picture shows the global placement after scan stitching of run `place-1`: the lane, capture,
 estimator and register logic in the west strip, and the engines in the two
 channels between the three rows of macros.
 
@@ -22,18 +22,19 @@ The design is **not signed off**. The RTL, the testbench, the reference model
 and the flow through global placement are in place at full size. Timing is far
 from closed, the cell count is over three times the plan's estimate, and no
 clock tree, routing, GDS or full sign-off run exists yet. Figures below come
-from commit `cce041e` (RTL and bench) unless a row says otherwise.
+from commit `cce041e` (RTL and bench) and `1684f45` (flow), as each row's run
+record in `runs/` says.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained capacity, `bench_capacity_msps` | at least 100 Msamples/s | 115.3 | bench run `test=workload` |
 | Testbench, twelve runs | BENCH PASS each | 12 of 12 pass | `signoff --only design,bench` |
-| Mutants, all modules | 26 of 30 | 25 of 30 | `signoff --only mutants` (open) |
-| Mutants, control logic | 14 of 20 | passed | `signoff --only mutants` |
+| Mutants, all modules | 26 of 30 | 29 of 30 | `bench-1` |
+| Mutants, control logic | 14 of 20 | 19 of 20 | `bench-1` |
 | Cells | about 35,000 planned, 70,000 ceiling | 117,960 | `synth-1` (open) |
 | Outline | 1.5:1 at 46% | 3,111 x 2,073 um core, 46.0% | `floorplan-1` |
 | Scan chains | 12 by clock domain | 12, 9,822 flops | `place-1` |
-| Setup, `core_clk` at ss_100C_1v60 | WNS 0 (about -0.6 ns at placement) | not yet measured after repair | open |
+| Setup, `core_clk` at ss_100C_1v60 | WNS 0 (-0.6 ns at placement) | -32.9 ns before repair | `place-1` (open) |
 | Hold at ss and ff, skews, insertion, Gray buses, IR drop, DRC, LVS | the specification's | not run | open |
 
 ## What is closed and what is open
@@ -45,20 +46,24 @@ Closed in this state:
   the units and the plan with its budgets, and the review table.
 - The bit-exact reference model, the burst generator and the committed test
   cases in `tests/cases/`, with the model's own tests.
-- The full RTL and the self-checking testbench: all twelve runs pass.
+- The full RTL and the self-checking testbench: all twelve runs pass, and
+  the mutant bars are met (29 of 30 and 19 of 20).
 - The constraints for `func` and `shift`, synthesis through
   OpenROAD-flow-scripts and the project's own stages (floorplan with the 3 x 3
   macro grid, scan insertion, power grid, taps, global placement and scan
   stitching), and the floorplan and scan rule check.
 
-Open, each listed in `signoff/pending` where the command judges it:
+Open (none of these is judged by the sign-off groups that CI runs, so
+`signoff/pending` holds no row yet):
 
-- Mutants: 25 of 30 caught over all modules, one short of the bar.
 - Size: 117,960 cells against the plan's 35,000. Each correction engine is
   about 36,000 cells, most of it the 16APSK demapper.
-- Timing: global placement reports a worst setup slack of about -33 ns, which
-  points at an unconstrained or mis-constrained path rather than logic depth.
-  It is not yet diagnosed.
+- Timing: before any repair, the globally placed design shows a worst setup
+  slack of -32.9 ns on unbuffered long nets (the pattern buses from the AXI
+  registers to the engines, and the synchronous core reset into some 9,000
+  flops). The slack after repair_design and repair_timing is not yet measured,
+  so the placement target (core_clk WNS no worse than -0.6 ns, 5% of the period) is
+  open.
 - Page pool: at the full lane rate a run of long bursts followed by short ones
   can drop a burst with two or three engines. The interface now states the
   guard time that avoids it; the burst plan must respect it.
