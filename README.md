@@ -53,8 +53,9 @@ Closed in this state:
   macro grid, scan insertion, power grid, taps, global placement and scan
   stitching), and the floorplan and scan rule check.
 
-Open (none of these is judged by the sign-off groups that CI runs, so
-`signoff/pending` holds no row yet):
+Open, each with a row in `signoff/pending` where it has a figure (as the
+project's own items, since the sign-off groups that CI runs judge none of
+them):
 
 - Size: 117,960 cells against the plan's 35,000. Each correction engine is
   about 36,000 cells, most of it the 16APSK demapper.
