@@ -13,7 +13,6 @@ export SDC_FILE = constraints/func.sdc
 export VIEWS_DIR ?= build/barwon_bdm/views
 export ADDITIONAL_LEFS = $(VIEWS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 export ADDITIONAL_LIBS = $(VIEWS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
-export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 
 # Keep every module as a unit, so that cells carry their unit's name
 export SYNTH_HIERARCHICAL = 1

@@ -5,9 +5,10 @@ estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout at both corners and in both modes
 # Scan enable and test mode are released for this step, so that their nets are buffered for shift, and held again for timing repair.
+# A margin of 10% leaves room for the resizing that setup repair does next.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 

@@ -13,7 +13,7 @@ foreach clock $clocks {
 report_checks -path_delay max -scenes ss_100C_1v60 -path_group "path delay" -group_path_count 10 -digits 3 > $reports/timing_crossings.txt
 report_checks -path_delay min -scenes ff_n40C_1v95 -group_path_count 5 -digits 3 > $reports/timing_hold_fast.txt
 
-# List the worst core_clk paths by their start and end units
+# Name the unit of a pin, or top for ports and top-level cells
 proc unit {pin} {
     set parts [split [get_full_name $pin] /]
     if {[llength $parts] > 2} {
@@ -21,14 +21,28 @@ proc unit {pin} {
     }
     return top
 }
+
+# List the worst core_clk paths, and the worst of each pair of start and end units
 set worst [open $reports/worst_core_paths.txt w]
+set pairs [open $reports/worst_unit_pairs.txt w]
 puts $worst "slack_ns start_unit end_unit start end"
-foreach path_end [find_timing_paths -path_delay max -scenes ss_100C_1v60 -path_group core_clk -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+puts $pairs "slack_ns start_unit end_unit start end"
+set seen {}
+set listed 0
+foreach path_end [find_timing_paths -path_delay max -scenes ss_100C_1v60 -path_group core_clk -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
     set start [get_property $path_end startpoint]
     set end [get_property $path_end endpoint]
-    puts $worst "[format %.3f [get_property $path_end slack]] [unit $start] [unit $end] [get_full_name $start] [get_full_name $end]"
+    set line "[format %.3f [get_property $path_end slack]] [unit $start] [unit $end] [get_full_name $start] [get_full_name $end]"
+    if {[incr listed] <= 200} {
+        puts $worst $line
+    }
+    if {![dict exists $seen "[unit $start] [unit $end]"]} {
+        dict set seen "[unit $start] [unit $end]" 1
+        puts $pairs $line
+    }
 }
 close $worst
+close $pairs
 
 # Summarize slack, area and cells
 set summary [open $reports/summary.txt w]

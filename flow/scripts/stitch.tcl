@@ -37,8 +37,7 @@ foreach pin [all_registers -clock_pins] {
     dict lappend flops [get_name [lindex $clocks 0]] $inst
 }
 
-# Pair each synchronizer first stage with its second stage
-# A pair is stitched as one unit, first stage then second, so that no chain ends on a first stage and the first stage feeds only its own second stage.
+# Find the flop that a synchronizer first stage feeds
 # The second stage takes the first stage's output directly, or through the gates of its clear and through repair buffers.
 proc second_stage {first} {
     set parent [file dirname [$first getName]]
@@ -68,6 +67,8 @@ proc second_stage {first} {
     return ""
 }
 
+# Pair each synchronizer first stage, stage1 of sync_2ff, with its second stage
+# A pair is stitched as one unit, first stage then second, so that no chain ends on a first stage and the first stage feeds only its own second stage.
 set second_of {}
 set is_second {}
 foreach inst [$block getInsts] {
@@ -139,6 +140,8 @@ dict for {clock chain_list} $chains {
         dict lappend strips $index $unit
         incr taken [llength $unit]
     }
+
+    # Chain each strip's units in serpentine order from its scan input
     foreach chain $chain_list {
         set strip [dict get $strips [lsearch $chain_list $chain]]
         set previous [inner_net "scan_in\[$chain\]"]

@@ -10,20 +10,20 @@ in sky130hd with `core_clk` at 83.3 MHz (12.0 ns), eight
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros, an AXI4-Lite register port on
 `axi_clk`, and two modes, `func` and `shift`.
 
-![Global placement](doc/images/placement.png)
+![Placement](doc/images/placement.png)
 
-The picture shows the global placement after scan stitching of run `place-1`: the lane, capture,
+The picture shows the detailed placement of run `place-2`: the lane, capture,
 estimator and register logic in the west strip, and the engines in the two
 channels between the three rows of macros.
 
 ## Status
 
 The design is **not signed off**. The RTL, the testbench, the reference model
-and the flow through global placement are in place at full size. Timing is far
-from closed, the cell count is over three times the plan's estimate, and no
-clock tree, routing, GDS or full sign-off run exists yet. Figures below come
-from commit `cce041e` (RTL and bench) and `1684f45` (flow), as each row's run
-record in `runs/` says.
+and the flow through detailed placement are in place at full size. Placement
+meets timing on ideal clocks, the cell count is over three times the plan's estimate, and no
+clock tree, routing, GDS or full sign-off run exists yet. Each figure below
+names its run; `runs/table.csv` gives the commit each run was made from. The
+RTL has not changed since commit `cce041e`.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
@@ -34,8 +34,10 @@ record in `runs/` says.
 | Cells | about 35,000 planned, 70,000 ceiling | 117,960 | `synth-1` (open) |
 | Outline | 1.5:1 at 46% | 3,111 x 2,073 um core, 46.0% | `floorplan-1` |
 | Scan chains | 12 by clock domain | 12, 9,822 flops | `place-1` |
-| Setup, `core_clk` at ss_100C_1v60 | WNS 0 (-0.6 ns at placement) | -32.9 ns before repair | `place-1` (open) |
-| Hold at ss and ff, skews, insertion, Gray buses, IR drop, DRC, LVS | the specification's | not run | open |
+| Setup at placement, func, ss_100C_1v60, ideal clocks | core_clk WNS no worse than -0.6 ns | +0.045 ns, TNS 0 | `place-2` |
+| Hold at placement, ff_n40C_1v95, ideal clocks | 0 | +0.129 ns | `place-2` |
+| Global-route overflow at placement | 0 | 0 (met1 39.9% used) | `place-2` |
+| Setup and hold after the clock tree, skews, insertion, Gray buses, IR drop, DRC, LVS | the specification's | not run | open |
 
 ## What is closed and what is open
 
@@ -50,8 +52,9 @@ Closed in this state:
   the mutant bars are met (29 of 30 and 19 of 20).
 - The constraints for `func` and `shift`, synthesis through
   OpenROAD-flow-scripts and the project's own stages (floorplan with the 3 x 3
-  macro grid, scan insertion, power grid, taps, global placement and scan
-  stitching), and the floorplan and scan rule check.
+  macro grid, scan insertion, power grid, taps, global placement, scan
+  stitching, repair and detailed placement), and the floorplan and scan rule
+  check. Placed timing meets the placement target on ideal clocks.
 
 Open, each with a row in `signoff/pending` where it has a figure (as the
 project's own items, since the sign-off groups that CI runs judge none of
@@ -59,12 +62,10 @@ them):
 
 - Size: 117,960 cells against the plan's 35,000. Each correction engine is
   about 36,000 cells, most of it the 16APSK demapper.
-- Timing: before any repair, the globally placed design shows a worst setup
-  slack of -32.9 ns on unbuffered long nets (the pattern buses from the AXI
-  registers to the engines, and the synchronous core reset into some 9,000
-  flops). The slack after repair_design and repair_timing is not yet measured,
-  so the placement target (core_clk WNS no worse than -0.6 ns, 5% of the period) is
-  open.
+- Timing beyond placement: the placed design meets setup and hold on ideal
+  clocks with placement parasitics (run `place-2`), but no clock tree,
+  extracted parasitics or OCV run exists yet, so the specification's timing
+  targets are open.
 - Page pool: at the full lane rate a run of long bursts followed by short ones
   can drop a burst with two or three engines. The interface now states the
   guard time that avoids it; the burst plan must respect it.
