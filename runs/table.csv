@@ -2,4 +2,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 synth-1,cce041e,synthesis,,,,,,2968718,117960
 floorplan-1,1684f45,floorplan,,,,,,2968718,117960
 place-1,1684f45,global placement and scan stitching (before repair),-32.912,,,,,3481774,177321
-place-2,1ff7ca3,detailed placement with repair,0.045,0.000,0.129,0,,3165578,122089
+place-2,c644258,detailed placement with repair,0.045,0.000,0.129,0,,3165578,122089
