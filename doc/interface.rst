@@ -521,4 +521,8 @@ The first access after a reset ends is taken in the first cycle in which the
 domain is out of reset.
 
 In test mode (``test_mode`` high) the reset synchronizers are bypassed, and
-each reset pin drives its domain's reset directly.
+each reset pin drives its domain's reset directly. The status synchronizers
+that carry one domain's reset into another (the core reset into ``axi_clk`` and
+into each lane, and each lane reset into the core) are bypassed too, so a
+domain enters and leaves reset on the first edge of its clock after the pin
+changes, and ``RESET_STATUS`` and the SLVERR window follow the pins at once.

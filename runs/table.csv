@@ -3,3 +3,5 @@ synth-1,cce041e,synthesis,,,,,,2968718,117960
 floorplan-1,1684f45,floorplan,,,,,,2968718,117960
 place-1,1684f45,global placement and scan stitching (before repair),-32.912,,,,,3481774,177321
 place-2,c644258,detailed placement with repair,0.045,0.000,0.129,0,,3165578,122089
+synth-2,3f56f7f,synthesis with Booth multipliers and Brent-Kung adders,,,,,,2916414,102524
+place-3,3f56f7f,detailed placement with repair,0.005,0.000,0.138,0,,3111790,106407

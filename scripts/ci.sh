@@ -5,25 +5,9 @@ cd "$(dirname "$0")/.."
 
 PYTHON=${PYTHON:-/usr/bin/python3}
 CONFIG=signoff/barwon_bdm.toml
-passed=0
-failed=0
-failures=""
 
-# Run one step and count its result
-step() {
-    local name=$1
-    shift
-    echo "=== step $name: $*"
-    local start=$SECONDS
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "=== step $name passed in $((SECONDS - start)) s"
-    else
-        failed=$((failed + 1))
-        failures="$failures $name"
-        echo "=== step $name FAILED in $((SECONDS - start)) s"
-    fi
-}
+# Count each step's result
+source scripts/steps.sh
 
 # Sign-off groups, judged by the command's own verdict
 signoff_step() {
@@ -45,8 +29,8 @@ step model env PYTHONDONTWRITEBYTECODE=1 "$PYTHON" -m pytest -q -p no:cacheprovi
 # Generated rotation table rows
 step rotation-table "$PYTHON" scripts/rotation_table_rows.py --check
 
-# Specification's lock, design description, testbench and mutants
-step signoff-function signoff_step build/ci/function.log run "$CONFIG" --only lock,design,bench,mutants
+# Specification's lock, design description, testbench, mutants and coverage
+step signoff-function signoff_step build/ci/function.log run "$CONFIG" --only lock,design,bench,mutants,coverage
 
 # Flow through global placement and scan stitching
 step flow make stitch

@@ -471,6 +471,162 @@ module barwon_bdm_tb;
     return symbols - 32 - 16 * ((symbols - 24) / 128);
   endfunction
 
+  // Symbols 0 to 31 and the 16 symbols of each pilot block are known, the others are data
+  function automatic bit is_data_symbol(input int symbol, input int symbols);
+    int block;
+    if (symbol < 32) return 1'b0;
+    block = symbol / 128;
+    if (block >= 1 && block <= (symbols - 24) / 128 && symbol % 128 >= 8 && symbol % 128 <= 23) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic int saturate(input int value, input int width);
+    int high;
+    high = (1 << (width - 1)) - 1;
+    if (value > high) return high;
+    if (value < -high - 1) return -high - 1;
+    return value;
+  endfunction
+
+  // Constellation points of the datapath arithmetic: cosine and sine times 256, label, ring (1 outer)
+  localparam int QPSK_POINTS [4][4] = '{'{181, 181, 0, 0}, '{-181, 181, 2, 0}, '{-181, -181, 3, 0},
+                                         '{181, -181, 1, 0}};
+  localparam int PSK8_POINTS [8][4] = '{'{256, 0, 0, 0}, '{181, 181, 1, 0}, '{0, 256, 3, 0}, '{-181, 181, 2, 0},
+                                         '{-256, 0, 6, 0}, '{-181, -181, 7, 0}, '{0, -256, 5, 0},
+                                         '{181, -181, 4, 0}};
+  localparam int APSK16_POINTS [16][4] = '{'{181, 181, 12, 0}, '{-181, 181, 14, 0}, '{-181, -181, 15, 0},
+                                            '{181, -181, 13, 0}, '{247, 66, 4, 1}, '{181, 181, 0, 1},
+                                            '{66, 247, 8, 1}, '{-66, 247, 10, 1}, '{-181, 181, 2, 1},
+                                            '{-247, 66, 6, 1}, '{-247, -66, 7, 1}, '{-181, -181, 3, 1},
+                                            '{-66, -247, 11, 1}, '{66, -247, 9, 1}, '{181, -181, 1, 1},
+                                            '{247, -66, 5, 1}};
+
+  // Max-log LLRs of one derotated symbol, packed as soft_llr
+  function automatic logic [23:0] demap_llrs(input int in_phase, input int quadrature, input int modulation,
+                                             input int radius_inner, input int radius_outer);
+    int points;
+    int bits;
+    int shift;
+    int point [4];
+    int radius;
+    int metric;
+    int best [4][2];
+    bit seen [4][2];
+    int llr;
+    logic [23:0] packed_llrs;
+    points = modulation == 0 ? 4 : (modulation == 1 ? 8 : 16);
+    bits = modulation + 2;
+    shift = modulation == 2 ? 7 : 10;
+    for (int b = 0; b < 4; b++) begin
+      seen[b][0] = 1'b0;
+      seen[b][1] = 1'b0;
+    end
+    for (int k = 0; k < points; k++) begin
+      if (modulation == 0) point = QPSK_POINTS[k];
+      else if (modulation == 1) point = PSK8_POINTS[k];
+      else point = APSK16_POINTS[k];
+      metric = in_phase * point[0] + quadrature * point[1];
+      if (modulation == 2) begin
+        radius = point[3] ? radius_outer : radius_inner;
+        metric = ((radius * metric) >>> 7) - radius * radius;
+      end
+      for (int b = 0; b < bits; b++) begin
+        int value;
+        value = (point[2] >> (bits - 1 - b)) & 1;
+        if (!seen[b][value] || metric > best[b][value]) begin
+          best[b][value] = metric;
+          seen[b][value] = 1'b1;
+        end
+      end
+    end
+    packed_llrs = 24'h0;
+    for (int b = 0; b < bits; b++) begin
+      llr = saturate((best[b][0] - best[b][1]) >>> shift, 6);
+      if (llr < -31) llr = -31;
+      packed_llrs[6 * b +: 6] = 6'(llr);
+    end
+    return packed_llrs;
+  endfunction
+
+  // First sample of data symbol k in a built burst: every other one is zero, the rest sweep I and Q
+  function automatic void built_sample(input int k, output int in_phase, output int quadrature);
+    in_phase = 0;
+    quadrature = 0;
+    if (k % 2 == 1) begin
+      in_phase = int'(signed'(8'(127 + 37 * (k / 2))));
+      quadrature = (91 * (k / 2) + 127) % 255 - 127;
+    end
+  endfunction
+
+  // Derotated value of one component of a built burst's symbol, with every angle 0 (tau 0, mu 0, table entry 0)
+  function automatic int built_component(input int sample);
+    int interpolated;
+    int rotated;
+    int symbol;
+    interpolated = 6 * sample;
+    rotated = saturate((interpolated * 511) >>> 9, 12);
+    symbol = saturate((rotated + 2) >>> 2, 8);
+    return (symbol * 511) >>> 9;
+  endfunction
+
+  // Build a burst whose soft words follow from the datapath arithmetic by hand
+  // Its known symbols are zero, every other data symbol is zero, and the second sample of each symbol is the
+  // first turned by 90 degrees. The timing sums C and D, the frequency sum R and every pilot sum are then 0, so
+  // every angle is 0 and each data symbol gives y = 6x(2n). Samples from 86 up saturate the 8-bit symbol.
+  task automatic build_burst(input int modulation, input int symbols, output int burst);
+    int rows;
+    int words;
+    int k;
+    int in_phase;
+    int quadrature;
+    logic [15:0] format;
+    logic [15:0] samples [$];
+    logic [15:0] lane_words [4];
+    rows = 1 + (2 * symbols + 3) / 4;
+    words = data_symbol_count(symbols);
+    if (bursts_loaded >= BURST_SIZE || rows_loaded + rows > ROW_SIZE || words_loaded + words > WORD_SIZE)
+      fail("a built burst does not fit the bench's memories");
+    burst = bursts_loaded;
+    burst_row_base[burst] = rows_loaded;
+    burst_row_count[burst] = rows;
+    burst_word_base[burst] = words_loaded;
+    burst_word_count[burst] = words;
+    burst_case[burst] = "built";
+    burst_fault[burst] = "";
+    burst_modulation[burst] = modulation;
+    burst_symbols[burst] = symbols;
+
+    // Make the samples and the expected words
+    k = 0;
+    for (int n = 0; n < symbols; n++) begin
+      in_phase = 0;
+      quadrature = 0;
+      if (is_data_symbol(n, symbols)) begin
+        built_sample(k, in_phase, quadrature);
+        expect_word[words_loaded + k] = {4'h0, k == words - 1, k == 0, 2'(modulation + 1),
+                                         demap_llrs(built_component(in_phase), built_component(quadrature),
+                                                    modulation, int'(APSK_RADIUS_RESET[9:0]),
+                                                    int'(APSK_RADIUS_RESET[25:16]))};
+        k++;
+      end
+      samples.push_back({8'(in_phase), 8'(quadrature)});
+      samples.push_back({8'(-quadrature), 8'(in_phase)});
+    end
+
+    // Lay them out in rows after the header, with random words in the unused lanes of a half-filled row
+    format = format_word(modulation, symbols);
+    row_memory[rows_loaded] = {HEADER_SYNC_HIGH, ~format, format, HEADER_SYNC_LOW};
+    for (int row = 1; row < rows; row++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_words[lane] = 4 * (row - 1) + lane < samples.size() ? samples[4 * (row - 1) + lane] : 16'(random_next());
+      end
+      row_memory[rows_loaded + row] = {lane_words[3], lane_words[2], lane_words[1], lane_words[0]};
+    end
+    rows_loaded += rows;
+    words_loaded += words;
+    bursts_loaded++;
+  endtask
+
   // Expected bursts in arrival order
   int entry_burst [ENTRY_SIZE];
   int entry_tag [ENTRY_SIZE];
@@ -616,6 +772,8 @@ module barwon_bdm_tb;
 
   always @(posedge core_clk) begin
     logic [34:0] outputs;
+    int hold_edges;
+    int quiet_edges;
     core_cycle++;
     outputs = soft_outputs();
     if (core_rst_n) begin
@@ -626,23 +784,29 @@ module barwon_bdm_tb;
       core_high_edges = 0;
     end
 
+    // Count the edges sampled before the core enters reset, and the first one sampled after the outputs went low
+    // The synchronizer takes two or three edges. In test mode the pin drives the reset, so the outputs go low
+    // at the first edge and the next one samples them low.
+    hold_edges = test_mode === 1'b1 ? 1 : 2;
+    quiet_edges = test_mode === 1'b1 ? 2 : 4;
+
     // Hold an offered word until it moves, except across a core reset
     if (soft_hold_pending) begin
-      if (core_rst_n ? (core_high_edges > 3) : (core_low_edges <= 2)) begin
+      if (core_rst_n ? (core_high_edges > 3) : (core_low_edges <= hold_edges)) begin
         if (outputs !== soft_held)
           fail($sformatf("soft-bit word %09h changed to %09h before it moved", soft_held, outputs));
-      end else if (!core_rst_n && core_low_edges == 3) begin
+      end else if (!core_rst_n && core_low_edges < quiet_edges) begin
         if (outputs !== soft_held && outputs !== 35'h0)
           fail($sformatf("held soft-bit word %09h became %09h when the core entered reset", soft_held, outputs));
       end
     end
 
     // Keep every soft output low while the core is in reset
-    if ((!core_rst_n && core_low_edges >= 4) || (core_rst_n && core_high_edges <= 3)) begin
+    if ((!core_rst_n && core_low_edges >= quiet_edges) || (core_rst_n && core_high_edges <= 3)) begin
       if (outputs !== 35'h0) fail($sformatf("soft outputs %09h while the core is in reset", outputs));
     end
 
-    if (^outputs === 1'bx && (core_rst_n ? (core_high_edges > 3) : (core_low_edges <= 2)) && core_cycle > 100)
+    if (^outputs === 1'bx && (core_rst_n ? (core_high_edges > 3) : (core_low_edges <= hold_edges)) && core_cycle > 100)
       fail($sformatf("soft outputs unknown: %09h", outputs));
 
     if (soft_valid === 1'b1 && soft_ready === 1'b1) begin
@@ -785,6 +949,7 @@ module barwon_bdm_tb;
   always @(posedge axi_clk) begin
     bit quiet;
     bit up;
+    bit bypass;
     axi_cycle++;
     if (axi_rst_n) begin
       axi_high_edges++;
@@ -793,8 +958,12 @@ module barwon_bdm_tb;
       axi_low_edges++;
       axi_high_edges = 0;
     end
-    quiet = (!axi_rst_n && axi_low_edges >= 4) || (axi_rst_n && axi_high_edges <= 2);
-    up = axi_rst_n && axi_high_edges >= 4;
+
+    // In test mode the pin drives the AXI reset, so the slave is quiet from the first edge that samples the pin
+    // low and takes transfers from the first edge that samples it high
+    bypass = test_mode === 1'b1;
+    quiet = bypass ? !axi_rst_n : (!axi_rst_n && axi_low_edges >= 4) || (axi_rst_n && axi_high_edges <= 2);
+    up = axi_rst_n && axi_high_edges >= (bypass ? 1 : 4);
 
     // Take no transfer and answer nothing in reset
     if (quiet) begin
@@ -804,7 +973,7 @@ module barwon_bdm_tb;
                        s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
     end
 
-    if (up || (axi_rst_n && axi_high_edges == 3) || (!axi_rst_n && axi_low_edges <= 3)) begin
+    if (up || (!bypass && ((axi_rst_n && axi_high_edges == 3) || (!axi_rst_n && axi_low_edges <= 3)))) begin
       // Raise both write readies together, only for a write with address and data
       if (s_axi_awready !== s_axi_wready) fail("s_axi_awready and s_axi_wready differ");
       if (s_axi_awready === 1'b1 && !(s_axi_awvalid && s_axi_wvalid))
@@ -839,7 +1008,7 @@ module barwon_bdm_tb;
     end
 
     // Forget transfers that the AXI reset removed
-    if (!axi_rst_n && axi_low_edges == 3) begin
+    if (!axi_rst_n && axi_low_edges == (bypass ? 1 : 3)) begin
       axi_write_outstanding = 1'b0;
       axi_read_outstanding = 1'b0;
       axi_bvalid_pending = 1'b0;
@@ -1403,12 +1572,15 @@ module barwon_bdm_tb;
     check_idle_status();
   endtask
 
-  // Run: back-to-back 512-sample bursts, then 256-sample bursts with idle and broken rows between
+  // Run: back-to-back 512-sample bursts, then 256-sample bursts with idle and broken rows between, then built bursts
   task automatic run_short();
     int first;
     int last;
     int shortest;
+    int built;
+    int built_symbols [3];
     logic [71:0] row;
+    built_symbols = '{400, 301, 513};
     require_case("short", first);
     last = bursts_loaded;
     require_case("lengths", shortest);
@@ -1435,6 +1607,15 @@ module barwon_bdm_tb;
       void'(feed_burst(shortest));
     end
     note("64 broken rows with one idle lane, in groups of 16 before 4 bursts of 256 samples");
+
+    // Send one built burst of each modulation, whose every angle is 0 and whose symbols saturate at both ends
+    for (int modulation = 0; modulation < 3; modulation++) begin
+      build_burst(modulation, built_symbols[modulation], built);
+      feed_idle(4);
+      void'(feed_burst(built));
+    end
+    note($sformatf("3 built bursts of %0d, %0d and %0d symbols with zero timing, frequency and pilot sums",
+                   built_symbols[0], built_symbols[1], built_symbols[2]));
     wait_bursts(1000.0);
     check_burst_counters(0, 0);
     check_counter(HEADER_ERRORS, 0);
@@ -1483,7 +1664,7 @@ module barwon_bdm_tb;
     while (entry_oldest < entry_count && entry_final(entry_oldest)) entry_oldest++;
   endtask
 
-  // Run: the page-pool case at the full lane rate, then with the guard gap
+  // Run: the page-pool case at the full lane rate, then with the guard gap, then a pool held full
   task automatic run_pool();
     int gap;
     int first;
@@ -1542,6 +1723,49 @@ module barwon_bdm_tb;
     check_burst_counters(total_dropped, 0);
     check_counter(HEADER_ERRORS, 0);
     check_lane_counters_zero();
+
+    // Drop a long burst at its second page
+    drop_second_page(first, last, total_dropped);
+    check_burst_counters(total_dropped, 0);
+    check_counter(HEADER_ERRORS, 0);
+    check_lane_counters_zero();
+  endtask
+
+  // Hold every engine, take five pages with short bursts, then send a burst of 2,048 samples: it takes the sixth
+  // page at its header and finds none at its 1,025th sample, so it is dropped whole and its first page is freed
+  // for the short burst after it
+  task automatic drop_second_page(input int first, input int last, inout int total_dropped);
+    int long_entry;
+    int follower;
+    logic [31:0] value;
+    if (burst_samples(first) != 2048 || last - first - 2 < engines + 5) fail("case pool does not have the bursts in place");
+    ready_mode = READY_MANUAL;
+    core_edge_middle();
+    soft_ready = 1'b0;
+    feed_idle(8);
+    for (int engine = 0; engine < engines; engine++) void'(feed_burst(first + 2 + engine));
+    wait_stream(20.0);
+    read_register(ADDRESS_STATUS, value);
+    if (value[6:4] != 3'((1 << engines) - 1))
+      fail($sformatf("STATUS reads %08h with soft_ready low, where every engine should hold a burst", value));
+    for (int k = 0; k < 5; k++) void'(feed_burst(first + 2 + engines + k));
+    long_entry = feed_burst(first);
+    entry_state[long_entry] = ENTRY_DROPPED;
+    follower = feed_burst(first + 2);
+    note($sformatf("%0d engines held, 5 pages taken, then a burst of 2,048 samples (tag %0d) and one of 512 (tag %0d)",
+                   engines, entry_tag[long_entry], entry_tag[follower]));
+    wait_stream(2.0);
+    total_dropped++;
+    check_counter(BURSTS_DROPPED, total_dropped);
+    check_counter(BURSTS_ABORTED, 0);
+    check_counter(BURSTS_SENT, bursts_completed);
+    note("the long burst was dropped at its second page while soft_ready is low");
+
+    // Release the port: the held bursts and the follower leave whole, the long burst never
+    ready_mode = READY_RANDOM;
+    wait_bursts(500.0);
+    if (entry_state[follower] != ENTRY_COMPLETE) fail("the burst after the dropped one did not arrive");
+    check_idle_status();
   endtask
 
   // Hold soft_ready low until each engine holds a burst, then send short bursts until the six pages are
@@ -2143,31 +2367,11 @@ module barwon_bdm_tb;
     check_idle_status();
   endtask
 
-  // Run: AXI reset alone
-  task automatic run_axi_reset();
-    string late_access;
-    int first;
-    int keep;
-    int ignored;
-    int last_entry;
-    int read_edge;
-    int write_edge;
+  // Pulse the AXI reset with a read of ID and a write of UW_LO offered from its fourth edge on, and give the
+  // axi_clk edge after the pin rose at which each was taken
+  task automatic hold_access_across_axi_reset(output int read_edge, output int write_edge);
     bit read_taken;
     bit write_taken;
-    logic [31:0] value;
-    require_case("short", first);
-    ready_mode = READY_RANDOM;
-    ready_percent = 80;
-
-    // Registers return to their reset values
-    late_access = "";
-    write_register(ADDRESS_UW_LO, 32'h1234_5678, 4'hF, RESPONSE_OKAY);
-    write_register(ADDRESS_UW_HI, 32'h9ABC_DEF0, 4'hF, RESPONSE_OKAY);
-    write_register(ADDRESS_PILOT, 32'h0F0F_5A5A, 4'hF, RESPONSE_OKAY);
-    write_register(ADDRESS_APSK_RADIUS, 32'h0123_0045, 4'hF, RESPONSE_OKAY);
-    check_register(ADDRESS_APSK_RADIUS, 32'h0123_0045, APSK_RADIUS_FIELDS, RESPONSE_OKAY);
-
-    // Hold a read and a write across the reset; both must be taken in the first cycle out of reset
     read_edge = -1;
     write_edge = -1;
     fork
@@ -2215,6 +2419,31 @@ module barwon_bdm_tb;
         s_axi_bready = 1'b0;
       end
     join
+  endtask
+
+  // Run: AXI reset alone
+  task automatic run_axi_reset();
+    string late_access;
+    int first;
+    int keep;
+    int ignored;
+    int last_entry;
+    int read_edge;
+    int write_edge;
+    require_case("short", first);
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+
+    // Registers return to their reset values
+    late_access = "";
+    write_register(ADDRESS_UW_LO, 32'h1234_5678, 4'hF, RESPONSE_OKAY);
+    write_register(ADDRESS_UW_HI, 32'h9ABC_DEF0, 4'hF, RESPONSE_OKAY);
+    write_register(ADDRESS_PILOT, 32'h0F0F_5A5A, 4'hF, RESPONSE_OKAY);
+    write_register(ADDRESS_APSK_RADIUS, 32'h0123_0045, 4'hF, RESPONSE_OKAY);
+    check_register(ADDRESS_APSK_RADIUS, 32'h0123_0045, APSK_RADIUS_FIELDS, RESPONSE_OKAY);
+
+    // Hold a read and a write across the reset; both must be taken in the first cycle out of reset
+    hold_access_across_axi_reset(read_edge, write_edge);
     note($sformatf("held read taken at edge %0d and write at edge %0d after the AXI reset pin rose", read_edge,
                    write_edge));
 
@@ -2283,7 +2512,7 @@ module barwon_bdm_tb;
     write_register(ADDRESS_CONTROL, 32'h1, 4'hF, RESPONSE_OKAY);
   endtask
 
-  // Run: every reset alone and together, from a random state and across a clock-domain transfer
+  // Run: every reset alone and together, from a random state and across a clock-domain transfer, then in test mode
   task automatic run_resets_together();
     int first;
     int count;
@@ -2380,6 +2609,116 @@ module barwon_bdm_tb;
     void'(feed_burst(first + 2));
     void'(feed_burst(first));
     wait_bursts(400.0);
+    check_burst_counters(0, 0);
+    check_counter(HEADER_ERRORS, 0);
+    check_lane_counters_zero();
+    check_idle_status();
+
+    // Repeat each reset alone in test mode
+    test_mode_resets(first);
+  endtask
+
+  // Pulse the core, AXI and lane resets in test mode, where each reset pin drives its domain's reset directly
+  // Each read below is taken within two axi_clk cycles of the pin's edge, before a two-stage synchronizer
+  // could pass it, so its answer shows that the synchronizer is bypassed.
+  task automatic test_mode_resets(input int first);
+    real fall;
+    real rise;
+    real limit;
+    int read_edge;
+    int write_edge;
+    logic [31:0] value;
+
+    // Hold a soft-bit word at the port
+    wait_marker_clear(4, 12);
+    core_edge_middle();
+    test_mode = 1'b1;
+    ready_mode = READY_MANUAL;
+    soft_ready = 1'b0;
+    feed_align();
+    void'(feed_burst(first));
+    limit = $realtime + 100000.0;
+    while (soft_valid !== 1'b1) begin
+      @(posedge core_clk);
+      if ($realtime > limit) fail("no soft-bit word offered in test mode");
+    end
+    wait_core_cycles(4);
+    note("test mode: core reset with a soft-bit word held at the port");
+
+    // Core reset: the word leaves at the first edge, and the AXI side sees the reset at once
+    axi_delay_limit = 0;
+    core_edge_middle();
+    core_rst_n = 1'b0;
+    fall = $realtime;
+    stream_cut(8);
+    feed_clear();
+    fork
+      begin
+        @(posedge core_clk);
+        #(drive_offset);
+        if (soft_outputs() !== 35'h0)
+          fail($sformatf("soft outputs %09h after the first core_clk edge of a core reset in test mode", soft_outputs()));
+      end
+      begin
+        check_register(ADDRESS_RESET_STATUS, 32'h1, 32'hFFFF_FFFF, RESPONSE_OKAY);
+        if (axi_read_time > fall + 4.0 * core_period) fail("RESET_STATUS read too late to show the bypass");
+        check_register(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFF, RESPONSE_SLVERR);
+      end
+    join
+    while ($realtime < fall + real'(CORE_RESET_CYCLES) * core_period) @(posedge core_clk);
+    #(drive_offset);
+    core_rst_n = 1'b1;
+    rise = $realtime;
+    check_register(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFE, RESPONSE_OKAY);
+    if (axi_read_time > rise + 4.0 * core_period) fail("STATUS read too late to show the bypass");
+    check_register(ADDRESS_RESET_STATUS, 32'h0, 32'hFFFF_FFFF, RESPONSE_OKAY);
+    ready_mode = READY_RANDOM;
+    check_after_core_reset();
+
+    // AXI reset: a read and a write held across it are taken at the first edge after the pin rises
+    axi_delay_limit = 3;
+    write_register(ADDRESS_PILOT, 32'h0F0F_5A5A, 4'hF, RESPONSE_OKAY);
+    note("test mode: AXI reset with a read and a write held across it");
+    hold_access_across_axi_reset(read_edge, write_edge);
+    if (read_edge != 1 || write_edge != 1)
+      fail($sformatf("in test mode the held read and write were taken at axi_clk edges %0d and %0d after the AXI reset pin rose, where the first edge is out of reset",
+                     read_edge, write_edge));
+    check_register(ADDRESS_UW_LO, 32'hCAFE_F00D, 32'hFFFF_FFFF, RESPONSE_OKAY);
+    check_register(ADDRESS_PILOT, PILOT_RESET, 32'hFFFF_FFFF, RESPONSE_OKAY);
+    check_register(ADDRESS_CONTROL, 32'h0, 32'h1, RESPONSE_OKAY);
+    write_register(ADDRESS_UW_LO, UW_LO_RESET, 4'hF, RESPONSE_OKAY);
+    write_register(ADDRESS_CONTROL, 32'h1, 4'hF, RESPONSE_OKAY);
+
+    // Lane reset: STATUS shows the lane in reset and out of it at once
+    note("test mode: lane 2 reset");
+    axi_delay_limit = 0;
+    fork
+      pulse_lane_reset(2, LANE_RESET_CYCLES);
+      begin
+        @(negedge lane_rst_n[2]);
+        fall = $realtime;
+        read_register(ADDRESS_STATUS, value);
+        if (axi_read_time > fall + 4.0 * core_period) fail("STATUS read too late to show the bypass");
+        if (value[11:8] !== 4'b0100) fail($sformatf("STATUS reads %08h as the lane 2 reset pin falls in test mode", value));
+        @(posedge lane_rst_n[2]);
+        rise = $realtime;
+        read_register(ADDRESS_STATUS, value);
+        if (axi_read_time > rise + 4.0 * core_period) fail("STATUS read too late to show the bypass");
+        if (value[11:8] !== 4'b0000) fail($sformatf("STATUS reads %08h as the lane 2 reset pin rises in test mode", value));
+      end
+    join
+    axi_delay_limit = 3;
+
+    // Traffic runs in test mode and after it
+    feed_align();
+    void'(feed_burst(first + 1));
+    void'(feed_burst(first + 2));
+    wait_bursts(400.0);
+    core_edge_middle();
+    test_mode = 1'b0;
+    void'(feed_burst(first));
+    wait_bursts(200.0);
+    note("test mode left");
     check_burst_counters(0, 0);
     check_counter(HEADER_ERRORS, 0);
     check_lane_counters_zero();
@@ -2694,8 +3033,8 @@ module barwon_bdm_tb;
     real limit_us;
     #2;
     case (test_name)
-      "lengths": limit_us = 1100.0;
-      "workload", "mixed", "pool": limit_us = 800.0;
+      "lengths", "pool": limit_us = 1100.0;
+      "workload", "mixed": limit_us = 800.0;
       "alternate", "short", "skew", "lane_reset", "resets_together": limit_us = 500.0;
       default: limit_us = 300.0;
     endcase
