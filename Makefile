@@ -22,6 +22,8 @@ check:
 
 # Physical flow stages
 include flow/flow.mk
+include flow/checks.mk
+include flow/sims.mk
 
 clean:
 	rm -rf build/barwon_bdm build/signoff
@@ -52,3 +54,7 @@ ci-floorplan-rules-fail: stitch
 # Continuous integration: every step above in order, then a summary line
 ci:
 	bash scripts/ci.sh
+
+# Full sign-off: the layout to GDS, every check of the sign-off command and the project's own scripts
+signoff:
+	bash scripts/signoff.sh

@@ -112,12 +112,13 @@ set_output_delay {*}$lane3_outside -min 0.0 [get_ports {scan_out[11]}]
 set_output_delay {*}$lane3_outside -max 16.0 [get_ports {scan_out[11]}]
 
 # Resets, each against the clock of its own domain
-set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
-set_input_delay {*}$axi_outside 0.0 [get_ports axi_rst_n]
-set_input_delay {*}$lane0_outside 0.0 [get_ports lane_rst_n0]
-set_input_delay {*}$lane1_outside 0.0 [get_ports lane_rst_n1]
-set_input_delay {*}$lane2_outside 0.0 [get_ports lane_rst_n2]
-set_input_delay {*}$lane3_outside 0.0 [get_ports lane_rst_n3]
+# The resets are asynchronous and bounded by the maximum delay below, which ignores clock latency, so their input delay counts from the clock's edge at the port rather than from the mean arrival at the registers.
+set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
+set_input_delay -clock axi_clk 0.0 [get_ports axi_rst_n]
+set_input_delay -clock lane_clk0 0.0 [get_ports lane_rst_n0]
+set_input_delay -clock lane_clk1 0.0 [get_ports lane_rst_n1]
+set_input_delay -clock lane_clk2 0.0 [get_ports lane_rst_n2]
+set_input_delay -clock lane_clk3 0.0 [get_ports lane_rst_n3]
 
 # Crossings
 # Every reset input is asynchronous and reaches two-flop synchronizers in each domain that it clears. Bound it and cut its hold check.

@@ -742,6 +742,35 @@ each engine, each estimator stage, each AXI register group, each elastic-buffer
 word, each lane's head register and the aligner's row register. The sign-off
 timing checks each gate's enable.
 
+Clock trees
+~~~~~~~~~~~
+
+The flow builds all six trees in one step after detailed placement. You will
+find these steps in the clock tree stage, in this order.
+
+1. The SRAM clock pins are taken off ``core_clk`` before the trees are built,
+   and each is hung afterwards on the nearest leaf net of the ungated register
+   tree. The tree builder would otherwise give the macros a short tree of their
+   own and clock them well before their staging flops.
+2. Every clock gate is split into copies of at most 24 registers each, one copy
+   at the centre of each tile of its registers, and sized to ``sdlclkp_4``.
+   Each copy takes the original gate's enable and test enable, so the logic is
+   unchanged. A gate for a whole engine (2,690 flops) otherwise hangs a deep
+   tree under one early clock pin, and balancing the ungated flops to it took
+   ``core_clk`` to 8.5 ns of insertion at the slow corner.
+3. The trees are built with ``clkbuf_16`` above the leaves and ``clkbuf_8`` at
+   the leaves, clusters of 20 registers within 60 um and of 8 gates within
+   150 um, and at most 150 um of wire between buffers.
+4. Each clock pin gets a ``clkbuf_16`` beside it. The tree's root lies at the
+   centre of its sinks, up to 2 mm away, which the port's own driver would
+   drive with a slew of 1.3 ns.
+5. ``axi_clk`` gets a chain of ``clkbuf_2`` cells at its root until its mean
+   arrival at the slow corner is within 0.1 ns of ``core_clk``'s, since the
+   paths between the two are timed as synchronous.
+6. The constraints are read again with propagated clocks, and setup and then
+   hold are repaired at both corners. Hold is repaired with ``scan_en`` free,
+   so that the shift paths along the chains are repaired too.
+
 Capture after a scan load runs with ``scan_en`` low and one test clock on all
 six clock pins. Neither ``func`` nor ``shift`` times it, so the capture paths
 between the lane and core trees are unchecked until a capture mode is added.

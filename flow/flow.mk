@@ -1,6 +1,8 @@
 # Barwon-BDM physical flow
 
 include flow/settings.mk
+include flow/settings_cts.mk
+include flow/settings_route.mk
 
 # Tools and kits, where the environment does not name them
 export FLOW_HOME ?= /opt/orfs/flow
@@ -32,18 +34,24 @@ global_place_key := $(call content_key,$(tap_key),flow/scripts/global_place.tcl)
 stitch_key := $(call content_key,$(global_place_key),flow/scripts/stitch.tcl)
 place_key := $(call content_key,$(stitch_key),flow/scripts/place.tcl)
 report_key := $(call content_key,$(place_key),flow/scripts/report.tcl flow/scripts/image.py)
+cts_key := $(call content_key,$(place_key),flow/settings_cts.mk flow/scripts/cts.tcl)
+global_route_key := $(call content_key,$(cts_key),flow/settings_route.mk flow/scripts/global_route.tcl)
+detail_route_key := $(call content_key,$(global_route_key),flow/scripts/detail_route.tcl)
+finish_key := $(call content_key,$(detail_route_key),flow/scripts/finish.tcl)
+gds_key := $(call content_key,$(finish_key),flow/flow.mk)
 
-# Run one stage after synthesis: script, input database, output database
+# Run one stage after synthesis: script, input database, output database, and 1 once the clock tree is built
 define run_stage
 	@mkdir -p $(FLOW_BUILD)/logs $(REPORTS_DIR) $(FLOW_STAMPS)
 	@echo "Running $(1) on $(2)"
-	INPUT_DB=$(2) OUTPUT_DB=$(3) openroad -exit -no_init -threads $(FLOW_THREADS) flow/scripts/$(1).tcl \
+	CLOCK_TREE_BUILT=$(or $(4),0) INPUT_DB=$(2) OUTPUT_DB=$(3) openroad -exit -no_init -threads $(FLOW_THREADS) flow/scripts/$(1).tcl \
 	    > $(FLOW_BUILD)/logs/$(1).log 2>&1 || (tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1)
 	@rm -f $(FLOW_STAMPS)/$(1).*
 	@touch $@
 endef
 
 .PHONY: synth floorplan scan pdn tap global_place stitch place flow-reports check-floorplan check-floorplan-test
+.PHONY: cts global_route detail_route finish gds
 
 synth: $(FLOW_STAMPS)/synth.$(synth_key)
 floorplan: $(FLOW_STAMPS)/floorplan.$(floorplan_key)
@@ -54,6 +62,11 @@ global_place: $(FLOW_STAMPS)/global_place.$(global_place_key)
 stitch: $(FLOW_STAMPS)/stitch.$(stitch_key)
 place: $(FLOW_STAMPS)/report.$(report_key)
 flow-reports: $(FLOW_STAMPS)/report.$(report_key)
+cts: $(FLOW_STAMPS)/cts.$(cts_key)
+global_route: $(FLOW_STAMPS)/global_route.$(global_route_key)
+detail_route: $(FLOW_STAMPS)/detail_route.$(detail_route_key)
+finish: $(FLOW_STAMPS)/finish.$(finish_key)
+gds: $(FLOW_STAMPS)/gds.$(gds_key)
 
 # Copy the SRAM views without the pin slew limit, and with a gate area on each input for antenna repair
 # Synthesis runs in a clean ORFS work folder, so that ORFS's own date checks cannot skip it.
@@ -90,6 +103,50 @@ $(FLOW_STAMPS)/stitch.$(stitch_key): $(FLOW_STAMPS)/global_place.$(global_place_
 
 $(FLOW_STAMPS)/place.$(place_key): $(FLOW_STAMPS)/stitch.$(stitch_key)
 	$(call run_stage,place,$(FLOW_BUILD)/stitch.odb,$(FLOW_BUILD)/placed.odb)
+
+# Clock trees, routing, fill and the final views
+$(FLOW_STAMPS)/cts.$(cts_key): $(FLOW_STAMPS)/place.$(place_key)
+	$(call run_stage,cts,$(FLOW_BUILD)/placed.odb,$(FLOW_BUILD)/cts.odb)
+
+$(FLOW_STAMPS)/global_route.$(global_route_key): $(FLOW_STAMPS)/cts.$(cts_key)
+	$(call run_stage,global_route,$(FLOW_BUILD)/cts.odb,$(FLOW_BUILD)/global_route.odb,1)
+
+$(FLOW_STAMPS)/detail_route.$(detail_route_key): $(FLOW_STAMPS)/global_route.$(global_route_key)
+	$(call run_stage,detail_route,$(FLOW_BUILD)/global_route.odb,$(FLOW_BUILD)/routed.odb,1)
+
+$(FLOW_STAMPS)/finish.$(finish_key): $(FLOW_STAMPS)/detail_route.$(detail_route_key)
+	$(call run_stage,finish,$(FLOW_BUILD)/routed.odb,$(FLOW_BUILD)/final.odb,1)
+
+# Stream out the GDS with the cells' and the SRAMs' layouts merged
+KLAYOUT_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(FLOW_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+KLAYOUT_GDS = $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_VIEWS)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+
+$(FLOW_STAMPS)/gds.$(gds_key): $(FLOW_STAMPS)/finish.$(finish_key)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sky130hd.lyt \
+	    --output $(FLOW_BUILD)/views/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(FLOW_BUILD) \
+	    > $(FLOW_BUILD)/logs/klayout_tech.log 2>&1
+	klayout -zz -rd design_name=barwon_bdm -rd in_def=$(FLOW_BUILD)/final.def -rd in_files="$(KLAYOUT_GDS)" \
+	    -rd seal_file= -rd out_file=$(FLOW_BUILD)/final.gds -rd tech_file=$(FLOW_BUILD)/views/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/logs/gds.log 2>&1 || (tail -20 $(FLOW_BUILD)/logs/gds.log; exit 1)
+	@if grep -q -i "error" $(FLOW_BUILD)/logs/gds.log; then grep -i error $(FLOW_BUILD)/logs/gds.log | head; exit 1; fi
+	@rm -f $(FLOW_STAMPS)/gds.*
+	@touch $@
+
+# Hand-off views: abstract, timing models at three corners, parasitics, netlist, GDS and constraints
+VIEWS_OUT = $(FLOW_BUILD)/handoff
+VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+.PHONY: views
+views: gds
+	@mkdir -p $(VIEWS_OUT) $(FLOW_BUILD)/logs
+	for corner in $(VIEW_CORNERS); do \
+	    VIEW_CORNER=$$corner VIEWS_OUT=$(VIEWS_OUT) INPUT_DB=$(FLOW_BUILD)/final.odb \
+	        openroad -exit -no_init -threads $(FLOW_THREADS) flow/scripts/views.tcl > $(FLOW_BUILD)/logs/views_$$corner.log 2>&1 \
+	        || { tail -20 $(FLOW_BUILD)/logs/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_BUILD)/final.gds $(VIEWS_OUT)/barwon_bdm.gds
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_OUT)/
+	@ls -l $(VIEWS_OUT)
 
 # Report timing, area and congestion, and draw the placement from a listing of its shapes
 $(FLOW_STAMPS)/report.$(report_key): $(FLOW_STAMPS)/place.$(place_key)

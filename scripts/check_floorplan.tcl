@@ -232,6 +232,12 @@ proc source_of {net} {
             set net [[$inst findITerm A] getNet]
             continue
         }
+
+        # Pass the AND gate with scan enable that holds scan_out low in functional operation
+        if {[string match scan_out_gate_* [$inst getName]]} {
+            set net [[$inst findITerm A] getNet]
+            continue
+        }
         if {[string match sky130_fd_sc_hd__sdfxtp_* $master] && [[$driver getMTerm] getName] eq "Q"} {
             return [list flop $inst]
         }

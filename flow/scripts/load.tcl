@@ -9,7 +9,11 @@ read_liberty -corner ff_n40C_1v95 $cell_libs/sky130_fd_sc_hd__ff_n40C_1v95.lib
 read_liberty -corner ff_n40C_1v95 $::env(SRAM_LIB)
 
 # Read the previous stage and the functional constraints
+# Stages after the clock tree read the constraints with propagated clocks and port delays from the mean arrival.
 read_db $::env(INPUT_DB)
+if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
 
 # Set wire parasitics and the cells that repair may not use

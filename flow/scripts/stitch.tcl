@@ -163,14 +163,23 @@ dict for {clock chain_list} $chains {
             }
         }
 
-        # Drive scan_out from the last flop, in place of the tie that held it low
+        # Drive scan_out from the last flop through an AND with scan enable, in place of the tie that held it low
+        # The gate keeps scan_out low in functional operation, as the RTL ties it, so that no output follows a flop that a reset does not clear.
         set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
         set driver [$out_net getFirstOutput]
-        if {$driver ne "NULL" && [string match sky130_fd_sc_hd__buf_* [[[$driver getInst] getMaster] getName]]} {
-            [[$driver getInst] findITerm A] connect $previous
-        } else {
+        if {$driver eq "NULL" || ![string match sky130_fd_sc_hd__buf_* [[[$driver getInst] getMaster] getName]]} {
             utl::error FLW 404 "scan_out\[$chain\] has no output buffer"
         }
+        set buffer [$driver getInst]
+        set gate [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1] "scan_out_gate_$chain"]
+        [$gate findITerm A] connect $previous
+        [$gate findITerm B] connect $scan_enable
+        set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+        [$gate findITerm X] connect $gated
+        [$buffer findITerm A] connect $gated
+        lassign [$buffer getLocation] buffer_x buffer_y
+        $gate setLocation $buffer_x $buffer_y
+        $gate setPlacementStatus PLACED
         puts $report "$chain $clock $length [$first getName] [[lindex $unit end] getName]"
         utl::info FLW 405 "Chain $chain on $clock: $length flops"
     }

@@ -1,0 +1,9 @@
+# Barwon-BDM routing settings
+
+# Global routing capacity left on each layer
+export GRT_MET1_ADJUSTMENT = 0.45
+export GRT_MET2_ADJUSTMENT = 0.35
+export GRT_UPPER_ADJUSTMENT = 0.1
+
+# Detailed routing
+export DETAILED_ROUTE_END_ITERATION = 64

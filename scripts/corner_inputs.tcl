@@ -1,0 +1,34 @@
+# Report results and check the inputs of a corner report
+
+set failures 0
+
+proc result {item passed detail} {
+    global failures
+    if {$passed} {
+        puts "PASS $item: $detail"
+    } else {
+        puts "FAIL $item: $detail"
+        incr failures
+    }
+}
+
+# Check the inputs before reading anything
+foreach name {INPUT_DB CORNER SRAM_LIB SDC_FILE PLATFORM_DIR PDK_ROOT} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "FAIL input: $name is not set"
+        exit 1
+    }
+}
+set corner $::env(CORNER)
+if {$corner ni {ss_100C_1v60 ff_n40C_1v95}} {
+    puts "FAIL input: corner $corner is neither ss_100C_1v60 nor ff_n40C_1v95"
+    exit 1
+}
+set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+set spef [expr {[info exists ::env(SPEF_FILE)] ? $::env(SPEF_FILE) : ""}]
+foreach file [list $::env(INPUT_DB) $cell_lib $::env(SRAM_LIB) $::env(SDC_FILE) $spef] {
+    if {$file ne "" && ![file readable $file]} {
+        puts "FAIL input: cannot read $file"
+        exit 1
+    }
+}

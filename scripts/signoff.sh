@@ -1,0 +1,45 @@
+#!/bin/bash
+# Full sign-off run
+set -u
+cd "$(dirname "$0")/.."
+
+CONFIG=signoff/barwon_bdm.toml
+OUT=build/signoff/barwon_bdm
+THREADS=${FLOW_THREADS:-8}
+
+# Count each step's result
+source scripts/steps.sh
+
+# Judge a sign-off run by the command's own verdict
+signoff_step() {
+    signoff run "$CONFIG" "$@" 2>&1 | tee build/signoff.log
+    [ "${PIPESTATUS[0]}" -eq 0 ] && tail -1 build/signoff.log | grep -Eq "^SIGNOFF (PASS|OPEN)"
+}
+
+mkdir -p build
+
+# Layout to GDS
+step flow make gds FLOW_THREADS="$THREADS"
+
+# Every check of the sign-off command, both modes, all corners
+step signoff signoff_step
+
+# The project's own scripts on the final layout, with the command's extracted parasitics where it wrote them
+slow_spef=$(ls $OUT/parasitics/ss_100C_1v60*.spef 2>/dev/null | head -1)
+fast_spef=$(ls $OUT/parasitics/ff_n40C_1v95*.spef 2>/dev/null | head -1)
+step outline make outline-report
+step floorplan-rules make check-floorplan
+step clock-report make clock-report TIMING_CHECK_DB=build/barwon_bdm/final.odb SLOW_SPEF="$slow_spef" FAST_SPEF="$fast_spef"
+step gray-report make gray-report TIMING_CHECK_DB=build/barwon_bdm/final.odb SLOW_SPEF="$slow_spef" FAST_SPEF="$fast_spef"
+step shift-sim make shift-sim
+step reset-x-sim make reset-x-sim
+step reset-x-sim-final make reset-x-sim RESET_X_DB=build/barwon_bdm/final.odb
+
+# Each own check fails on its bad input
+step own-checks-test make own-checks-test
+step floorplan-rules-test make check-floorplan-test
+step sims-test make sims-test
+
+echo "failed steps:${failures:- none}"
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
