@@ -5,3 +5,4 @@ place-1,1684f45,global placement and scan stitching (before repair),-32.912,,,,,
 place-2,c644258,detailed placement with repair,0.045,0.000,0.129,0,,3165578,122089
 synth-2,3f56f7f,synthesis with Booth multipliers and Brent-Kung adders,,,,,,2916414,102524
 place-3,3f56f7f,detailed placement with repair,0.005,0.000,0.138,0,,3111790,106407
+cts-1,5fc3a10,clock trees with setup and hold repair,0.020,0.000,0.080,,,,

@@ -16,14 +16,8 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair slew and capacitance on routed parasitics
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_design.rpt
-estimate_parasitics -global_routing
-
 # Repair setup, then hold with scan enable free
+# Slew and capacitance were repaired at placement and after the tree. repair_design on routed parasitics made no progress on any of 110,903 nets in 20 minutes, so it is not run here.
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 unset_case_analysis [get_ports scan_en]
