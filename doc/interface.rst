@@ -52,7 +52,7 @@ Every input is driven by ``sky130_fd_sc_hd__buf_4`` and every output drives
    * - ``scan_out``
      - out
      - 12
-     - Scan chain outputs, bit k for chain k
+     - Scan chain outputs, bit k for chain k, low while ``scan_en`` is 0
 
 .. list-table:: West edge, for each lane N from 0 to 3
    :header-rows: 1

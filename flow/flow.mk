@@ -132,6 +132,12 @@ $(FLOW_STAMPS)/gds.$(gds_key): $(FLOW_STAMPS)/finish.$(finish_key)
 	@rm -f $(FLOW_STAMPS)/gds.*
 	@touch $@
 
+# Picture of the routed layout
+.PHONY: picture
+picture: gds
+	GDS_FILE=$(FLOW_BUILD)/final.gds LAYER_PROPERTIES=$(PLATFORM_DIR)/sky130hd.lyp IMAGE_FILE=$(REPORTS_DIR)/final.png \
+	    $(PYTHON_EXE) flow/scripts/gds_picture.py
+
 # Hand-off views: abstract, timing models at three corners, parasitics, netlist, GDS and constraints
 VIEWS_OUT = $(FLOW_BUILD)/handoff
 VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95

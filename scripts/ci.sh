@@ -39,6 +39,10 @@ step flow make stitch
 step floorplan-rules make ci-floorplan-rules
 step floorplan-rules-fail make ci-floorplan-rules-fail
 
+# Outline and starting utilization, and each own timing check's failing case
+step outline make outline-report
+step own-checks-fail make own-checks-test TEST_TIMING_DB=build/barwon_bdm/stitch.odb
+
 # Constraints and taps on the globally placed database
 step signoff-early signoff_step build/ci/early.log run "$CONFIG" --early build/barwon_bdm/stitch.odb
 
