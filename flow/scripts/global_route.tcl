@@ -16,16 +16,8 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair setup, then hold with scan enable free
-# Slew and capacitance were repaired at placement and after the tree. repair_design on routed parasitics made no progress on any of 110,903 nets in 20 minutes, so it is not run here.
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt
-estimate_parasitics -global_routing
+# Leave timing repair to the clock tree stage and to the ECO on the routed database
+# repair_design and repair_timing on global-route parasitics made no progress in 20 to 25 minutes at 110,903 nets, so neither runs here.
 
 # Repair antennas by diodes
 # The SRAM views' inputs carry a gate area in the run-time LEF copy, so that their nets are repaired too.
