@@ -36,10 +36,13 @@ logic area A_logic, the core area, width and height are
 A_logic is taken from the synthesized netlist. The floorplan script sizes the
 outline by this formula from the netlist's own area, never by hand. The first
 full-size synthesis with two engines (run ``synth-1`` in the run table) gave
-117,960 cells and 2.969 mm2 of instances, of which 0.693 mm2 is logic, about
-twice the 0.35 mm2 first estimated.
+117,960 cells and 0.693 mm2 of logic, about twice the 0.35 mm2 first
+estimated. With Booth multipliers and Brent-Kung adders (run ``synth-2``) the
+netlist has 102,524 cells and 0.640 mm2 of logic, which gives the outline
+below. The outline figures come from the floorplan of that netlist and the
+project's outline report.
 
-.. list-table:: Outline from the first synthesis (two engines)
+.. list-table:: Outline from synthesis run synth-2 (two engines)
    :header-rows: 1
 
    * - Item
@@ -47,17 +50,15 @@ twice the 0.35 mm2 first estimated.
    * - Macro area
      - 2.276 mm2 (8 macros)
    * - Logic area
-     - 0.693 mm2
+     - 0.640 mm2
    * - Core area
-     - 6.448 mm2
+     - 6.332 mm2, at 46.09% utilization
    * - Core
-     - 3,111 um x 2,073 um
+     - 3,083.4 um x 2,053.6 um (1.5015:1)
    * - Die
-     - 3,131 um x 2,094 um
+     - 3,103.8 um x 2,075.9 um
    * - Logic channels
-     - 361.5 um each
-   * - West strip
-     - 922 um
+     - 352.0 um each
 
 The standard cells then take about a sixth of the area that the macros leave
 free. That space is needed for the channels' wiring, scan, buffering and hold
@@ -776,6 +777,18 @@ six clock pins. Neither ``func`` nor ``shift`` times it, so the capture paths
 between the lane and core trees are unchecked until a capture mode is added.
 This is open, and the Barwon-BDM design review lists it.
 
+Routing and finishing
+---------------------
+
+Signals route on met1 to met5 and clocks on met3 to met5. Global routing
+leaves 55% of met1's capacity, 65% of met2's and 90% of the upper layers' to
+the router, which spreads the wiring out of the channels' lower layers. Timing
+is not repaired on global-route parasitics, because the resizer made no
+progress there at this size. Antenna diodes are added after global routing
+with a 30% ratio margin, and again after detailed routing for what the router
+left. Fill cells take every empty site, and the GDS merges the cells' and the
+SRAMs' layouts into the routed DEF.
+
 Power grid
 ----------
 
@@ -887,23 +900,26 @@ Project scripts
 The sign-off command checks the testbench, equivalence, crossings, timing in
 both modes at both corners, the layout, power and IR. The project's own
 scripts cover the targets that it does not measure. Each is run once on a bad
-input from ``tests/cases`` and must fail there, and each fails when its tool,
-file or report section is missing.
+input and must fail there (``make own-checks-test``, ``make sims-test`` and
+``make check-floorplan-test``), and each fails when its tool, file or report
+section is missing. ``make signoff`` runs them all after the sign-off command.
 
 .. list-table:: Project scripts
    :header-rows: 1
 
    * - Script
      - Checks
-   * - Skew and insertion
-     - Skew and insertion delay of each clock at the slow and fast corners on the routed design, against the clock table above
-   * - Gray-bus report
+   * - ``scripts/clock_report.tcl`` (``make clock-report``)
+     - Skew and insertion delay of each clock at the slow and fast corners, one corner a session, against the clock table above
+   * - ``scripts/gray_report.tcl`` (``make gray-report``)
      - For each of the eight Gray buses, the spread of its bits at the first synchronizer flops (1.0 ns) and its longest bit (6.0 ns), at the slow and fast corners
-   * - Utilization and outline
-     - Utilization and aspect ratio of the first floorplan against 46% and 1.5:1
-   * - Scan shift simulation
-     - A pattern shifted through each of the 12 chains on the final netlist comes out intact after exactly the chain's length
-   * - Four-state simulation
-     - A short Icarus run of the final netlist in which no control output is unknown after reset
+   * - ``scripts/outline_report.tcl`` (``make outline-report``)
+     - Utilization and aspect ratio of the first floorplan against 46% and 1.5:1, by the project's own count of cells and macros
+   * - ``scripts/shift_sim.sh`` (``make shift-sim``)
+     - A pattern shifted through each of the 12 chains on the final netlist in Icarus comes out intact after exactly the chain's length
+   * - ``scripts/reset_x_sim.sh`` (``make reset-x-sim``)
+     - A short four-state Icarus run of the synthesized or final netlist in which no control output is unknown after reset. Icarus cannot elaborate the RTL's variable indices into packed arrays, so the RTL is not run
+   * - ``scripts/prove_demapper.sh``
+     - SAT proofs of the demapper properties that make two branches unreachable and one mutant equivalent
    * - ``scripts/check_floorplan.tcl``
      - The placed design and the flow's settings: utilization, keep-outs in the column gaps, pin sides, macro slots and orientations, scan chains and routing layers. CI runs it.
