@@ -3,10 +3,9 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 
 # Route on met1 to met5 along the global routes
+# The layers come from set_routing_layers, since detailed_route's own layer options are deprecated.
 proc route_details {} {
     detailed_route \
-        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-        -top_routing_layer $::env(MAX_ROUTING_LAYER) \
         -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
         -or_seed 1 \
         -output_drc $::env(REPORTS_DIR)/detail_route_drc.rpt \
