@@ -6,13 +6,14 @@ cd "$(dirname "$0")/.."
 CONFIG=signoff/barwon_bdm.toml
 OUT=build/signoff/barwon_bdm
 THREADS=${FLOW_THREADS:-8}
+CORES=${SIGNOFF_CORES:-12}
 
 # Count each step's result
 source scripts/steps.sh
 
 # Judge a sign-off run by the command's own verdict
 signoff_step() {
-    signoff run "$CONFIG" "$@" 2>&1 | tee build/signoff.log
+    signoff run "$CONFIG" -j "$CORES" "$@" 2>&1 | tee build/signoff.log
     [ "${PIPESTATUS[0]}" -eq 0 ] && tail -1 build/signoff.log | grep -Eq "^SIGNOFF (PASS|OPEN)"
 }
 

@@ -18,74 +18,83 @@ channels between the three rows of macros.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the reference model
-and the flow through detailed placement are in place at full size. Placement
-meets timing on ideal clocks, the cell count is over three times the plan's estimate, and no
-clock tree, routing, GDS or full sign-off run exists yet. Each figure below
-names its run; `runs/table.csv` gives the commit each run was made from. The
-RTL has not changed since commit `cce041e`.
+The design is **not signed off**. This is the first full pass from RTL to
+GDS, which finds the work of closure and is not expected to pass. The RTL,
+the testbench, the reference model and the flow from synthesis through clock
+trees, global routing, detailed routing, fill and GDS are in place at full
+size. Each figure below names its run, and `runs/table.csv` gives the commit
+each run was made from.
+
+**RTL freeze** is declared at commit `cce041e`: the RTL in `rtl/` has not
+changed since then. Later RTL changes need a reason from a report, a review or
+a failing test.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained capacity, `bench_capacity_msps` | at least 100 Msamples/s | 115.3 | bench run `test=workload` |
-| Testbench, twelve runs | BENCH PASS each | 12 of 12 pass | `signoff --only design,bench` |
-| Mutants, all modules | 26 of 30 | 29 of 30 | `bench-1` |
-| Mutants, control logic | 14 of 20 | 19 of 20 | `bench-1` |
-| Cells | about 35,000 planned, 70,000 ceiling | 117,960 | `synth-1` (open) |
-| Outline | 1.5:1 at 46% | 3,111 x 2,073 um core, 46.0% | `floorplan-1` |
-| Scan chains | 12 by clock domain | 12, 9,822 flops | `place-1` |
-| Setup at placement, func, ss_100C_1v60, ideal clocks | core_clk WNS no worse than -0.6 ns | +0.045 ns, TNS 0 | `place-2` |
-| Hold at placement, ff_n40C_1v95, ideal clocks | 0 | +0.129 ns | `place-2` |
-| Global-route overflow at placement | 0 | 0 (met1 39.9% used) | `place-2` |
-| Setup and hold after the clock tree, skews, insertion, Gray buses, IR drop, DRC, LVS | the specification's | not run | open |
+| Testbench, twelve runs on the RTL | BENCH PASS each | 12 of 12 pass | `bench-2` |
+| Mutants, all modules | 26 of 30 | 29 of 30 | `bench-2` |
+| Mutants, control logic | 14 of 20 | 19 of 20 | `bench-2` |
+| Coverage, lines and branches | the command's bars | 99.76% and 99.76%, pass | `bench-2` |
+| Cells | about 35,000 planned, 1.5 x 70,000 logic cells | 102,524, size check passes | `synth-2` (open against the plan) |
+| Outline | 1.5:1 at 46% | core 3,083.4 x 2,053.6 um (1.5015:1) at 46.09%, die 3,103.8 x 2,075.9 um | outline report on `place-3`'s floorplan |
+| Scan chains | 12 by clock domain | 12, 9,822 flops, shift simulation passes on the placed netlist | `place-3` |
+| Setup at placement, ss_100C_1v60, ideal clocks | core_clk WNS no worse than -0.6 ns | +0.005 ns, TNS 0 | `place-3` |
+| core_clk skew and insertion, ss_100C_1v60 | 0.6 ns and 3.5 ns | 1.41 ns and 6.60 ns (missed) | `cts-1` |
+| core_clk skew and insertion, ff_n40C_1v95 | 0.6 ns and 3.5 ns | 0.57 ns and 2.63 ns | `cts-1` |
+| Lane clock skew and insertion, both corners | 0.5 ns and 3.0 ns | at most 0.29 ns and 2.12 ns | `cts-1` |
+| axi_clk mean insertion against core_clk's | within 0.3 ns | 0.06 ns (ss), 0.11 ns (ff) | `cts-1` |
+| Setup and hold after the tree, placement parasitics | 0 | +0.02 ns and +0.08 ns | `cts-1` |
+| Global-route overflow | 0 | 0 | `route-1` |
+| Setup and hold on global-route parasitics, no repair | 0 | -1.73 ns (TNS -138.7 ns) and -0.03 ns | `route-1` |
+| Extracted timing, DRC, LVS, IR drop, full sign-off | the specification's | see below | `signoff-1` |
 
 ## What is closed and what is open
 
 Closed in this state:
 
-- The specification in `doc/`: the interface (ports, lane protocol, burst
-  format, soft-bit word, registers, resets), the exact datapath arithmetic,
-  the units and the plan with its budgets, and the review table.
-- The bit-exact reference model, the burst generator and the committed test
-  cases in `tests/cases/`, with the model's own tests.
-- The full RTL and the self-checking testbench: all twelve runs pass, and
-  the mutant bars are met (29 of 30 and 19 of 20).
-- The constraints for `func` and `shift`, synthesis through
-  OpenROAD-flow-scripts and the project's own stages (floorplan with the 3 x 3
-  macro grid, scan insertion, power grid, taps, global placement, scan
-  stitching, repair and detailed placement), and the floorplan and scan rule
-  check. Placed timing meets the placement target on ideal clocks.
+- The specification in `doc/`, the bit-exact reference model and its cases,
+  the full RTL and the self-checking testbench (twelve runs, mutant and
+  coverage bars met, coverage in CI).
+- The constraints for `func` and `shift`, and the flow as scripted stages of
+  `make`, each keyed on the content of its inputs: synthesis, floorplan, scan,
+  power grid, taps, placement, stitching, repair, clock trees, global and
+  detailed routing with antenna repair, fill, GDS and the hand-off views.
+- The sign-off configuration's crossings, structure allowances and SRAM pin
+  limits: structure, crossings and equivalence pass on the clock-tree database.
+- The project's own checks, each with a failing case: floorplan and scan
+  rules, outline and utilization, clock skew and insertion, the Gray-bus
+  report, the shift simulation and the four-state reset simulation.
 
-Open, each with a row in `signoff/pending` where it has a figure (as the
-project's own items, since the sign-off groups that CI runs judge none of
-them):
+Open, each with a row in `signoff/pending`:
 
-- Size: 117,960 cells against the plan's 35,000. Each correction engine is
-  about 36,000 cells, most of it the 16APSK demapper.
-- Timing beyond placement: the placed design meets setup and hold on ideal
-  clocks with placement parasitics (run `place-2`), but no clock tree,
-  extracted parasitics or OCV run exists yet, so the specification's timing
-  targets are open.
-- Page pool: at the full lane rate a run of long bursts followed by short ones
-  can drop a burst with two or three engines. The interface now states the
-  guard time that avoids it; the burst plan must respect it.
+- Size: 102,524 cells against the plan's 35,000. The demapper is 18,300 cells
+  in each engine.
+- The `core_clk` tree misses skew and insertion at the slow corner.
+- Setup on routed parasitics, which needs an ECO on the routed database.
+- The testbench does not yet pass on the gate-level netlists from a random
+  start, and the `rtl` check does not pair the RTL's unpacked arrays with the
+  netlist's flops.
 - The scan capture race between lane and core clocks has no timing mode of its
-  own yet (the locked limits name only `func` and `shift`).
-- Clock trees, routing, GDS, the hand-off views and the full sign-off run.
+  own (the locked limits name only `func` and `shift`).
 
 ## Using the repository
 
 You need the installed `signoff` command (the project's sign-off), OpenROAD
 and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator,
-KLayout, the sky130A kit under `$PDK_ROOT`, and Python 3 with NumPy and
-pytest.
+Icarus Verilog, KLayout, the sky130A kit under `$PDK_ROOT`, and Python 3 with
+NumPy and pytest.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, rotation-table check, sign-off of lock, design, bench and mutants, the flow through global placement, the floorplan rules and their failing case, and `signoff run --early` |
+| `make ci` | The test command: model tests, rotation-table check, sign-off of lock, design, bench, mutants and coverage, the flow through scan stitching, the floorplan rules, the outline check, the failing cases of the own checks, and `signoff run --early` |
+| `make signoff` | The flow to GDS, `signoff run signoff/barwon_bdm.toml` with every check, and every own check and its failing case. It takes hours |
+| `make gds` | Every flow stage from synthesis to `build/barwon_bdm/final.gds` |
+| `make views` | The hand-off views in `build/barwon_bdm/handoff`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC |
+| `make place` | Synthesis through detailed placement, with the placement reports and picture |
+| `make clock-report`, `make gray-report`, `make outline-report` | The own timing and outline checks |
+| `make shift-sim`, `make reset-x-sim` | The scan shift and four-state reset simulations |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
-| `make check` | `signoff run signoff/barwon_bdm.toml --only lock,design,bench` |
-| `make place` | Synthesis, floorplan, scan, power grid, taps, global placement, stitching, detailed placement and repair |
 
 `build/` holds every result and is not committed. Each flow stage is keyed on
 the content of its inputs, so a stage is redone only when they change.
@@ -95,12 +104,12 @@ the content of its inputs, so a stage is redone only when they change.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | The self-checking testbench |
+| `tb/` | The self-checking testbench and the benches of the own simulations |
 | `model/` | Reference model, burst generator, case generator, burst-flow model |
-| `tests/cases/` | Generated test cases |
+| `tests/` | Generated test cases, proof inputs and the own checks' failing cases |
 | `constraints/` | SDC for `func` and `shift` |
-| `flow/` | Synthesis settings and the project's Tcl stages |
+| `flow/` | Synthesis settings, settings by stage and the project's Tcl stages |
 | `signoff/` | Sign-off configuration, locked limits, open items |
-| `scripts/` | The project's own checks and CI steps |
+| `scripts/` | The project's own checks, CI and sign-off drivers |
 | `doc/` | Specification, plan and review table |
 | `runs/` | Run table and run records |
