@@ -758,6 +758,7 @@ module barwon_bdm_tb;
   // Soft-bit port: word checks, holding, reset behaviour and edges
   int core_low_edges;
   int core_high_edges;
+  bit core_reset_seen;
   bit soft_hold_pending;
   logic [34:0] soft_held;
   int ready_mode;
@@ -790,32 +791,40 @@ module barwon_bdm_tb;
     hold_edges = test_mode === 1'b1 ? 1 : 2;
     quiet_edges = test_mode === 1'b1 ? 2 : 4;
 
-    // Hold an offered word until it moves, except across a core reset
-    if (soft_hold_pending) begin
-      if (core_rst_n ? (core_high_edges > 3) : (core_low_edges <= hold_edges)) begin
-        if (outputs !== soft_held)
-          fail($sformatf("soft-bit word %09h changed to %09h before it moved", soft_held, outputs));
-      end else if (!core_rst_n && core_low_edges < quiet_edges) begin
-        if (outputs !== soft_held && outputs !== 35'h0)
-          fail($sformatf("held soft-bit word %09h became %09h when the core entered reset", soft_held, outputs));
+    // Judge the port only once the core has been in reset
+    // From a random start the outputs hold any value until the first edge after the core enters reset, which is
+    // the first edge that the quiet check below samples.
+    if (!core_rst_n && core_low_edges >= quiet_edges) core_reset_seen = 1'b1;
+    if (!core_reset_seen) begin
+      soft_hold_pending = 1'b0;
+    end else begin
+      // Hold an offered word until it moves, except across a core reset
+      if (soft_hold_pending) begin
+        if (core_rst_n ? (core_high_edges > 3) : (core_low_edges <= hold_edges)) begin
+          if (outputs !== soft_held)
+            fail($sformatf("soft-bit word %09h changed to %09h before it moved", soft_held, outputs));
+        end else if (!core_rst_n && core_low_edges < quiet_edges) begin
+          if (outputs !== soft_held && outputs !== 35'h0)
+            fail($sformatf("held soft-bit word %09h became %09h when the core entered reset", soft_held, outputs));
+        end
       end
-    end
 
-    // Keep every soft output low while the core is in reset
-    if ((!core_rst_n && core_low_edges >= quiet_edges) || (core_rst_n && core_high_edges <= 3)) begin
-      if (outputs !== 35'h0) fail($sformatf("soft outputs %09h while the core is in reset", outputs));
-    end
+      // Keep every soft output low while the core is in reset
+      if ((!core_rst_n && core_low_edges >= quiet_edges) || (core_rst_n && core_high_edges <= 3)) begin
+        if (outputs !== 35'h0) fail($sformatf("soft outputs %09h while the core is in reset", outputs));
+      end
 
-    if (^outputs === 1'bx && (core_rst_n ? (core_high_edges > 3) : (core_low_edges <= hold_edges)) && core_cycle > 100)
-      fail($sformatf("soft outputs unknown: %09h", outputs));
+      if (^outputs === 1'bx && (core_rst_n ? (core_high_edges > 3) : (core_low_edges <= hold_edges)))
+        fail($sformatf("soft outputs unknown: %09h", outputs));
 
-    if (soft_valid === 1'b1 && soft_ready === 1'b1) begin
-      take_word(soft_tag, {soft_last, soft_first, soft_count, soft_llr});
-      last_move_time = $realtime;
-      if (record_moves) move_times.push_back($realtime);
+      if (soft_valid === 1'b1 && soft_ready === 1'b1) begin
+        take_word(soft_tag, {soft_last, soft_first, soft_count, soft_llr});
+        last_move_time = $realtime;
+        if (record_moves) move_times.push_back($realtime);
+      end
+      soft_hold_pending = soft_valid === 1'b1 && soft_ready !== 1'b1;
+      soft_held = outputs;
     end
-    soft_hold_pending = soft_valid === 1'b1 && soft_ready !== 1'b1;
-    soft_held = outputs;
 
     // Cut the bursts in flight once the core is in reset
     if (!core_rst_n && core_low_edges == 3) cut_entries();
@@ -938,6 +947,7 @@ module barwon_bdm_tb;
   // AXI master with random valid and ready delays
   int axi_low_edges;
   int axi_high_edges;
+  bit axi_reset_seen;
   int axi_delay_limit;
   bit axi_write_outstanding;
   bit axi_read_outstanding;
@@ -965,46 +975,52 @@ module barwon_bdm_tb;
     quiet = bypass ? !axi_rst_n : (!axi_rst_n && axi_low_edges >= 4) || (axi_rst_n && axi_high_edges <= 2);
     up = axi_rst_n && axi_high_edges >= (bypass ? 1 : 4);
 
-    // Take no transfer and answer nothing in reset
-    if (quiet) begin
-      if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0
-          || s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)
-        fail($sformatf("AXI slave active in reset: awready %b wready %b arready %b bvalid %b rvalid %b",
-                       s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
-    end
-
-    if (up || (!bypass && ((axi_rst_n && axi_high_edges == 3) || (!axi_rst_n && axi_low_edges <= 3)))) begin
-      // Raise both write readies together, only for a write with address and data
-      if (s_axi_awready !== s_axi_wready) fail("s_axi_awready and s_axi_wready differ");
-      if (s_axi_awready === 1'b1 && !(s_axi_awvalid && s_axi_wvalid))
-        fail("write ready raised without both address and data valid");
-      if (s_axi_awready === 1'b1 && axi_write_outstanding)
-        fail("write taken before the previous write response was accepted");
-
-      // Hold responses until taken
-      if (axi_bvalid_pending && up && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== axi_bresp_held))
-        fail("write response dropped or changed before it was accepted");
-      if (axi_rvalid_pending && up && (s_axi_rvalid !== 1'b1 || {s_axi_rresp, s_axi_rdata} !== axi_r_held))
-        fail("read response dropped or changed before it was accepted");
-      if (s_axi_bvalid === 1'b1 && !axi_write_outstanding) fail("write response without a write");
-      if (s_axi_rvalid === 1'b1 && !axi_read_outstanding) fail("read response without a read");
-
-      // Take a read whenever no read response is waiting
-      if (up && s_axi_arvalid && !axi_read_outstanding && s_axi_arready !== 1'b1)
-        fail("read not taken although no read response was waiting");
-
-      if (s_axi_bvalid === 1'b1 && s_axi_bready) axi_write_outstanding = 1'b0;
-      if (s_axi_rvalid === 1'b1 && s_axi_rready) axi_read_outstanding = 1'b0;
-      if (s_axi_awready === 1'b1 && s_axi_awvalid && s_axi_wvalid) begin
-        axi_write_outstanding = 1'b1;
+    // Judge the slave only once the AXI domain has been in reset
+    // From a random start the readies and responses hold any value until the domain has entered reset. The
+    // first edge at which the quiet check applies in reset is the first at which they are defined.
+    if (quiet && !axi_rst_n) axi_reset_seen = 1'b1;
+    if (axi_reset_seen) begin
+      // Take no transfer and answer nothing in reset
+      if (quiet) begin
+        if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0
+            || s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)
+          fail($sformatf("AXI slave active in reset: awready %b wready %b arready %b bvalid %b rvalid %b",
+                         s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
       end
-      if (s_axi_arready === 1'b1 && s_axi_arvalid) begin
-        axi_read_outstanding = 1'b1;
+
+      if (up || (!bypass && ((axi_rst_n && axi_high_edges == 3) || (!axi_rst_n && axi_low_edges <= 3)))) begin
+        // Raise both write readies together, only for a write with address and data
+        if (s_axi_awready !== s_axi_wready) fail("s_axi_awready and s_axi_wready differ");
+        if (s_axi_awready === 1'b1 && !(s_axi_awvalid && s_axi_wvalid))
+          fail("write ready raised without both address and data valid");
+        if (s_axi_awready === 1'b1 && axi_write_outstanding)
+          fail("write taken before the previous write response was accepted");
+
+        // Hold responses until taken
+        if (axi_bvalid_pending && up && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== axi_bresp_held))
+          fail("write response dropped or changed before it was accepted");
+        if (axi_rvalid_pending && up && (s_axi_rvalid !== 1'b1 || {s_axi_rresp, s_axi_rdata} !== axi_r_held))
+          fail("read response dropped or changed before it was accepted");
+        if (s_axi_bvalid === 1'b1 && !axi_write_outstanding) fail("write response without a write");
+        if (s_axi_rvalid === 1'b1 && !axi_read_outstanding) fail("read response without a read");
+
+        // Take a read whenever no read response is waiting
+        if (up && s_axi_arvalid && !axi_read_outstanding && s_axi_arready !== 1'b1)
+          fail("read not taken although no read response was waiting");
+
+        if (s_axi_bvalid === 1'b1 && s_axi_bready) axi_write_outstanding = 1'b0;
+        if (s_axi_rvalid === 1'b1 && s_axi_rready) axi_read_outstanding = 1'b0;
+        if (s_axi_awready === 1'b1 && s_axi_awvalid && s_axi_wvalid) begin
+          axi_write_outstanding = 1'b1;
+        end
+        if (s_axi_arready === 1'b1 && s_axi_arvalid) begin
+          axi_read_outstanding = 1'b1;
+        end
+        axi_bvalid_pending = s_axi_bvalid === 1'b1 && !s_axi_bready;
+        axi_rvalid_pending = s_axi_rvalid === 1'b1 && !s_axi_rready;
+        axi_bresp_held = s_axi_bresp;
+        axi_r_held = {s_axi_rresp, s_axi_rdata};
       end
-      axi_bvalid_pending = s_axi_bvalid === 1'b1 && !s_axi_bready;
-      axi_rvalid_pending = s_axi_rvalid === 1'b1 && !s_axi_rready;
-      axi_bresp_held = s_axi_bresp;
-      axi_r_held = {s_axi_rresp, s_axi_rdata};
     end
 
     // Forget transfers that the AXI reset removed
@@ -1442,11 +1458,17 @@ module barwon_bdm_tb;
     #1;
     -> start_clocks;
     wait_core_cycles(CORE_RESET_CYCLES + 8);
+
+    // Hold each reset for at least its minimum length in edges of its own clock
+    if (core_low_edges < CORE_RESET_CYCLES || axi_low_edges < AXI_RESET_CYCLES)
+      fail($sformatf("first reset held for %0d core_clk and %0d axi_clk edges", core_low_edges, axi_low_edges));
     #(drive_offset);
     core_rst_n = 1'b1;
     axi_rst_n = 1'b1;
     for (int lane = 0; lane < LANES; lane++) begin
       @(posedge lane_clk[lane]);
+      if (lane_edges[lane] < LANE_RESET_CYCLES)
+        fail($sformatf("first reset of lane %0d held for %0d edges", lane, lane_edges[lane]));
       #(LANE_RESET_OFFSET);
       lane_rst_n[lane] = 1'b1;
     end
@@ -2974,8 +2996,10 @@ module barwon_bdm_tb;
     axi_cycle = 0;
     core_low_edges = 0;
     core_high_edges = 0;
+    core_reset_seen = 1'b0;
     axi_low_edges = 0;
     axi_high_edges = 0;
+    axi_reset_seen = 1'b0;
     soft_hold_pending = 1'b0;
     axi_write_outstanding = 1'b0;
     axi_read_outstanding = 1'b0;

@@ -72,9 +72,8 @@ Open, each with a row in `signoff/pending`:
   in each engine.
 - The `core_clk` tree misses skew and insertion at the slow corner.
 - Setup on routed parasitics, which needs an ECO on the routed database.
-- The testbench does not yet pass on the gate-level netlists from a random
-  start, and the `rtl` check does not pair the RTL's unpacked arrays with the
-  netlist's flops.
+- The `rtl` check does not pair the RTL's unpacked arrays with the netlist's
+  flops.
 - The scan capture race between lane and core clocks has no timing mode of its
   own (the locked limits name only `func` and `shift`).
 
