@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 CONFIG=signoff/barwon_bdm.toml
 OUT=build/signoff/barwon_bdm
 THREADS=${FLOW_THREADS:-8}
-CORES=${SIGNOFF_CORES:-12}
+CORES=${SIGNOFF_CORES:-10}
 
 # Count each step's result
 source scripts/steps.sh
@@ -17,29 +17,48 @@ signoff_step() {
     [ "${PIPESTATUS[0]}" -eq 0 ] && tail -1 build/signoff.log | grep -Eq "^SIGNOFF (PASS|OPEN)"
 }
 
+# Run the own checks that need no extracted parasitics, beside the sign-off run
+# They write their own summary, which is counted as one step once they end.
+own_checks() {
+    source scripts/steps.sh
+    step outline make outline-report
+    step floorplan-rules make check-floorplan
+    step shift-sim make shift-sim
+    step reset-x-sim make reset-x-sim
+    step reset-x-sim-final make reset-x-sim RESET_X_DB=build/barwon_bdm/final.odb
+    step own-checks-test make own-checks-test
+    step floorplan-rules-test make check-floorplan-test
+    step sims-test make sims-test
+    echo "failed steps:${failures:- none}"
+    echo "own checks: $passed passed, $failed failed"
+    [ "$failed" -eq 0 ]
+}
+
 mkdir -p build
 
 # Layout to GDS
 step flow make gds FLOW_THREADS="$THREADS"
 
-# Every check of the sign-off command, both modes, all corners
+# Own checks in the background, every check of the sign-off command in the foreground
+own_checks > build/own_checks.log 2>&1 &
+own_pid=$!
 step signoff signoff_step
 
-# The project's own scripts on the final layout, with the command's extracted parasitics where it wrote them
+# Clock and Gray-bus reports with the command's extracted parasitics where it wrote them
 slow_spef=$(ls $OUT/parasitics/ss_100C_1v60*.spef 2>/dev/null | head -1)
 fast_spef=$(ls $OUT/parasitics/ff_n40C_1v95*.spef 2>/dev/null | head -1)
-step outline make outline-report
-step floorplan-rules make check-floorplan
 step clock-report make clock-report TIMING_CHECK_DB=build/barwon_bdm/final.odb SLOW_SPEF="$slow_spef" FAST_SPEF="$fast_spef"
 step gray-report make gray-report TIMING_CHECK_DB=build/barwon_bdm/final.odb SLOW_SPEF="$slow_spef" FAST_SPEF="$fast_spef"
-step shift-sim make shift-sim
-step reset-x-sim make reset-x-sim
-step reset-x-sim-final make reset-x-sim RESET_X_DB=build/barwon_bdm/final.odb
 
-# Each own check fails on its bad input
-step own-checks-test make own-checks-test
-step floorplan-rules-test make check-floorplan-test
-step sims-test make sims-test
+# Count the background checks
+echo "=== step own-checks: see build/own_checks.log"
+if wait $own_pid; then
+    passed=$((passed + 1))
+else
+    failed=$((failed + 1))
+    failures="$failures own-checks"
+fi
+grep "^=== step\|own checks:" build/own_checks.log
 
 echo "failed steps:${failures:- none}"
 echo "signoff: $passed passed, $failed failed"
