@@ -51,9 +51,9 @@ module buffer_pool #(
     logic [ENGINES-1:0][8:0]  symbol_read_address_staged;
     logic [ENGINES-1:0][31:0] symbol_read_data_macro;
     logic [ENGINES-1:0][31:0] symbol_read_data_staged;
-    logic [2:0]               timing_page_delay [3];
-    logic [2:0]               frequency_page_delay [3];
-    logic [ENGINES-1:0][2:0]  engine_page_delay [3];
+    logic [2:0][2:0]          timing_page_delay;
+    logic [2:0][2:0]          frequency_page_delay;
+    logic [2:0][ENGINES-1:0][2:0] engine_page_delay;
 
     // Stage burst page requests at each macro
     // Each port 1 has one client at a time, so the requests for a page are merged without arbitration.

@@ -173,7 +173,7 @@ module correction_engine (
     logic        cordic_start;
     logic        cordic_done;
     logic [15:0] cordic_angle;
-    logic [15:0] pilot_phase [8];
+    logic [7:0][15:0] pilot_phase;
     logic  [3:0] phase_count;
     logic        first_pass_done;
 

@@ -38,13 +38,13 @@ module estimator #(
 
     localparam int SLOTS = 6;
 
-    logic [3:0]               entry_tag [SLOTS];
-    logic [1:0]               entry_modulation [SLOTS];
-    logic [10:0]              entry_symbols [SLOTS];
-    logic [2:0]               entry_page0 [SLOTS];
-    logic [2:0]               entry_page1 [SLOTS];
-    logic [9:0]               entry_timing [SLOTS];
-    logic [15:0]              entry_frequency [SLOTS];
+    logic [SLOTS-1:0][3:0]    entry_tag;
+    logic [SLOTS-1:0][1:0]    entry_modulation;
+    logic [SLOTS-1:0][10:0]   entry_symbols;
+    logic [SLOTS-1:0][2:0]    entry_page0;
+    logic [SLOTS-1:0][2:0]    entry_page1;
+    logic [SLOTS-1:0][9:0]    entry_timing;
+    logic [SLOTS-1:0][15:0]   entry_frequency;
     logic                     capture_open;
     logic [3:0]               capture_slot;
     logic [3:0]               timing_slot;

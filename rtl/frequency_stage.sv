@@ -81,7 +81,7 @@ module frequency_stage (
     logic                imaginary_last;
     logic signed [11:0]  lag_sum_real;
     logic signed [11:0]  lag_sum_imaginary;
-    logic signed [17:0]  history [8];
+    logic [7:0][17:0]    history;
     logic signed [8:0]   oldest_real;
     logic signed [8:0]   oldest_imaginary;
     logic signed [8:0]   factor_a;
