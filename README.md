@@ -25,9 +25,13 @@ trees, global routing, detailed routing, fill and GDS are in place at full
 size. Each figure below names its run, and `runs/table.csv` gives the commit
 each run was made from.
 
-**RTL freeze** is declared at commit `cce041e`: the RTL in `rtl/` has not
-changed since then. Later RTL changes need a reason from a report, a review or
-a failing test.
+**RTL freeze** is declared at commit `06151ad`. Its one change from the RTL
+of commit `cce041e` turns twelve unpacked arrays into packed ones, because the
+sign-off `rtl` check could not pair their flops with the RTL's; the function
+is unchanged and the bench, coverage and mutants give the same figures. The
+layout runs `cts-1`, `route-1` and `signoff-1` were made from commit `5ed534d`,
+whose RTL is that of `cce041e`. Later RTL changes need a reason from a report,
+a review or a failing test.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
@@ -72,8 +76,9 @@ Open, each with a row in `signoff/pending`:
   in each engine.
 - The `core_clk` tree misses skew and insertion at the slow corner.
 - Setup on routed parasitics, which needs an ECO on the routed database.
-- The `rtl` check does not pair the RTL's unpacked arrays with the netlist's
-  flops.
+- The `rtl` check fails on the layout of the first full pass, whose RTL still
+  had the unpacked arrays. The frozen RTL passed it on a clock-tree database,
+  but no full pass of the frozen RTL exists yet.
 - The scan capture race between lane and core clocks has no timing mode of its
   own (the locked limits name only `func` and `shift`).
 
