@@ -9,8 +9,8 @@ check_placement -verbose
 
 # Connect every supply pin, fill and diodes included
 global_connect
-check_power_grid -net VPWR
-check_power_grid -net VGND
+check_power_grid -net vccd1
+check_power_grid -net vssd1
 
 # Write the final database, the DEF for the stream-out and the netlist
 write_db $::env(OUTPUT_DB)
