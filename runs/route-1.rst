@@ -34,9 +34,11 @@ antenna rule after five rounds of diode repair at global routing.
 
 Detailed routing reached zero violations in 9 iterations (63,033 after the
 first, mostly met1 shorts), in about 45 minutes on 8 threads. The router's
-own antenna check then found 231 nets over the limit. Each round of diode
-repair and rerouting took about 17 minutes and left 49 nets after the second
-round. The stage allows three rounds.
+own antenna check then found 231 nets over the limit. Each of the three rounds
+of diode repair and rerouting that the stage allows took 17 to 35 minutes;
+the second and third each ended with one router violation left after 64
+iterations. Six nets still break the antenna rule at the end, and the whole
+stage took 2 hours 7 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -48,11 +50,11 @@ round. The stage allows three rounds.
    * - Setup and hold, global-route parasitics, no repair
      - -1.73 ns (TNS -138.7 ns) and -0.03 ns
    * - Detailed-route violations
-     - 0 after 9 iterations
+     - 0 after the first routing, 1 after the last round
    * - Antenna nets after detailed routing, then after each repair round
-     - 231, 49, then see the full sign-off record
+     - 231, 49, 11, 6
 
 What follows: the setup misses need an ECO on the routed database (repair on
 extracted parasitics, incremental routing), and the antenna margin at global
 routing should rise so that fewer diodes are left to the rounds after
-detailed routing.
+detailed routing, which cost more time than the first routing itself.

@@ -6,4 +6,4 @@ place-2,c644258,detailed placement with repair,0.045,0.000,0.129,0,,3165578,1220
 synth-2,3f56f7f,synthesis with Booth multipliers and Brent-Kung adders,,,,,,2916414,102524
 place-3,3f56f7f,detailed placement with repair,0.005,0.000,0.138,0,,3111790,106407
 cts-1,5fc3a10,clock trees with setup and hold repair,0.020,0.000,0.080,,,,
-route-1,5ed534d,global and detailed routing,-1.730,-138.670,-0.030,0,0,,
+route-1,5ed534d,global and detailed routing,-1.730,-138.670,-0.030,0,1,,

@@ -15,10 +15,10 @@ view.load_layer_props(os.environ["LAYER_PROPERTIES"])
 view.max_hier()
 view.zoom_fit()
 
-# Keep the metal layers and the macros' outlines, so that the picture shows the wiring
+# Keep met2 to met5 and the macros' outlines, so that the picture shows the wiring above the met1 rails
 for layer in view.each_layer():
     name = layer.source
-    layer.visible = any(name.startswith(prefix) for prefix in ("68/20", "69/20", "70/20", "71/20", "72/20", "235/4"))
+    layer.visible = any(name.startswith(prefix) for prefix in ("69/20", "70/20", "71/20", "72/20", "235/4"))
 
 # Write the picture
 view.save_image(os.environ["IMAGE_FILE"], 1200, 803)

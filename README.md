@@ -10,11 +10,12 @@ in sky130hd with `core_clk` at 83.3 MHz (12.0 ns), eight
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros, an AXI4-Lite register port on
 `axi_clk`, and two modes, `func` and `shift`.
 
-![Placement](doc/images/placement.png)
+![Routed layout](doc/images/routed.png)
 
-The picture shows the detailed placement of run `place-2`: the lane, capture,
-estimator and register logic in the west strip, and the engines in the two
-channels between the three rows of macros.
+The picture shows met2 to met5 of the routed GDS of the first full pass (run
+`signoff-1`, made by `make picture`): the lane, capture, estimator and register
+logic in the west strip, the engines in the two channels between the three
+rows of macros, and the met4 and met5 power straps.
 
 ## Status
 
@@ -63,7 +64,8 @@ Closed in this state:
 - The constraints for `func` and `shift`, and the flow as scripted stages of
   `make`, each keyed on the content of its inputs: synthesis, floorplan, scan,
   power grid, taps, placement, stitching, repair, clock trees, global and
-  detailed routing with antenna repair, fill, GDS and the hand-off views.
+  detailed routing with antenna repair, fill and GDS. The hand-off views
+  target (`make views`) is written but has not been run.
 - The sign-off configuration's crossings, structure allowances and SRAM pin
   limits: structure, crossings and equivalence pass on the clock-tree database.
 - The project's own checks, each with a failing case: floorplan and scan
@@ -94,7 +96,7 @@ NumPy and pytest.
 | `make ci` | The test command: model tests, rotation-table check, sign-off of lock, design, bench, mutants and coverage, the flow through scan stitching, the floorplan rules, the outline check, the failing cases of the own checks, and `signoff run --early` |
 | `make signoff` | The flow to GDS, `signoff run signoff/barwon_bdm.toml` with every check, and every own check and its failing case. It takes hours |
 | `make gds` | Every flow stage from synthesis to `build/barwon_bdm/final.gds` |
-| `make views` | The hand-off views in `build/barwon_bdm/handoff`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC |
+| `make views` | The hand-off views in `build/barwon_bdm/handoff`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC (not yet run) |
 | `make place` | Synthesis through detailed placement, with the placement reports and picture |
 | `make clock-report`, `make gray-report`, `make outline-report` | The own timing and outline checks |
 | `make shift-sim`, `make reset-x-sim` | The scan shift and four-state reset simulations |
