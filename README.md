@@ -52,7 +52,22 @@ a review or a failing test.
 | Setup and hold after the tree, placement parasitics | 0 | +0.02 ns and +0.08 ns | `cts-1` |
 | Global-route overflow | 0 | 0 | `route-1` |
 | Setup and hold on global-route parasitics, no repair | 0 | -1.73 ns (TNS -138.7 ns) and -0.03 ns | `route-1` |
-| Extracted timing, DRC, LVS, IR drop, full sign-off | the specification's | see below | `signoff-1` |
+| Setup, func, ss_100C_1v60, extracted | 0 | -1.95 ns on 134 endpoints (missed) | `signoff-1` |
+| Hold, func, ff_n40C_1v95, extracted | 0 | -0.017 ns on 2 endpoints (missed) | `signoff-1` |
+| Hold, shift, extracted | 0 | -3.88 ns on 92 lane-to-core endpoints (missed) | `signoff-1` |
+| Slew and capacitance | Liberty's and 1.0 ns | 3,585 slew and 99 capacitance misses at ss (missed) | `signoff-1` |
+| Clock-pin slew at tt, port skew | 150 ps, 0.5 ns | 1.0 ns on 106 pins, 0.60 ns (missed) | `signoff-1` |
+| Static IR drop | 3% | passes | `signoff-1` |
+| Antennas | none | 6 nets (missed) | `signoff-1` |
+| Router markers, opens, shorts | none | none | `signoff-1` |
+| LVS | clean | met1 rails cross the SRAMs (missed) | `signoff-1` |
+| DRC | clean | 89,159 m1.2 and 14 m1.7 markers (missed) | `signoff-1` |
+| core_clk skew and insertion on the final database, ss / ff | 0.6 ns and 3.5 ns | 1.56 / 0.53 ns and 6.72 / 2.47 ns | `signoff-1` clock report |
+| Gray buses, both corners | 1.0 ns spread, 6.0 ns longest bit | pass | `signoff-1` Gray-bus report |
+| Full sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; antenna, drc, lvs, slack, clocks, electrical and record fail; rtl open | `signoff-1` |
+| Bench on synthesized and final netlists, 4 starts each | BENCH PASS | 96 of 96 runs | `signoff-1` |
+| Equivalence, structure, crossings | pass | pass | `signoff-1` |
+| Shift simulation, four-state reset simulation, final netlist | pass | pass | `signoff-1` |
 
 ## What is closed and what is open
 
@@ -72,12 +87,20 @@ Closed in this state:
   rules, outline and utilization, clock skew and insertion, the Gray-bus
   report, the shift simulation and the four-state reset simulation.
 
-Open, each with a row in `signoff/pending`:
+Open, each with a row in `signoff/pending` (the full run `signoff-1` gives
+the figures):
 
 - Size: 102,524 cells against the plan's 35,000. The demapper is 18,300 cells
   in each engine.
-- The `core_clk` tree misses skew and insertion at the slow corner.
-- Setup on routed parasitics, which needs an ECO on the routed database.
+- The `core_clk` tree misses skew and insertion at the slow corner, and the
+  leaves that drive SRAM clock pins have slow clock slews.
+- Setup on extracted parasitics misses by 1.95 ns, and slew and capacitance
+  are over their limits on nets that no repair after the clock tree reached.
+  Both need an ECO on the routed database.
+- Shift hold between the lane and core trees under the one test clock.
+- Six antenna nets, and the standard-cell grid's met1 rails, which cross the
+  SRAMs and fail LVS and DRC.
+- `runs/signoff.csv` for the sign-off `record` check.
 - The `rtl` check fails on the layout of the first full pass, whose RTL still
   had the unpacked arrays. The frozen RTL passed it on a clock-tree database,
   but no full pass of the frozen RTL exists yet.
