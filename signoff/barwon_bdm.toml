@@ -25,6 +25,10 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 # The SRAM LEF that the layout was made with: a run-time copy of the kit's, with a gate area on each input for antenna repair
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
