@@ -37,19 +37,24 @@ ci-floorplan-rules: stitch
 	FLOORPLAN_DB=$(FLOW_BUILD)/floorplan.odb PLACED_DB=$(CI_PLACED) \
 	    openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
 
-# Show that the rules fail on a copy with one SRAM flipped
+# Edit a copy of the placed design and show that the rules fail on it: editing script, copy, failing rule, what was edited
+# tests/flip_macro.tcl flips one SRAM and tests/move_unit.tcl moves soft_out out of its region.
+define rules_fail_case
+	EDITED_DB=build/ci/$(2).odb PLACED_DB=$(CI_PLACED) openroad -exit -no_init $(1) > build/ci/$(2).log 2>&1
+	FLOORPLAN_DB=$(FLOW_BUILD)/floorplan.odb PLACED_DB=build/ci/$(2).odb \
+	    openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl > build/ci/$(2).txt 2>&1; \
+	    status=$$?; grep "^FAIL" build/ci/$(2).txt; \
+	    if [ $$status -ne 0 ] && grep -q "^FAIL $(3)" build/ci/$(2).txt; then \
+	        echo "the rules caught $(4)"; \
+	    else \
+	        echo "the rules did not catch $(4)"; exit 1; \
+	    fi
+endef
+
 ci-floorplan-rules-fail: stitch
 	@mkdir -p build/ci
-	PLACED_DB=$(CI_PLACED) FLIPPED_DB=build/ci/flipped.odb \
-	    openroad -exit -no_init tests/flip_macro.tcl > build/ci/flip.log 2>&1
-	FLOORPLAN_DB=$(FLOW_BUILD)/floorplan.odb PLACED_DB=build/ci/flipped.odb \
-	    openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl > build/ci/flipped.txt 2>&1; \
-	    status=$$?; grep "^FAIL" build/ci/flipped.txt; \
-	    if [ $$status -ne 0 ] && grep -q "^FAIL orientation" build/ci/flipped.txt; then \
-	        echo "the rules caught the flipped SRAM"; \
-	    else \
-	        echo "the rules did not catch the flipped SRAM"; exit 1; \
-	    fi
+	$(call rules_fail_case,tests/flip_macro.tcl,flipped,orientation,the flipped SRAM)
+	$(call rules_fail_case,tests/move_unit.tcl,moved,region soft_out,soft_out outside its region)
 
 # Continuous integration: every step above in order, then a summary line
 ci:

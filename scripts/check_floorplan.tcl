@@ -117,6 +117,41 @@ foreach left $srams {
 }
 result "column gaps" [expr {$gaps >= 5}] "$gaps gaps between SRAMs in a row"
 
+# Check that each unit was placed inside its region
+# The regions live in the floorplan database and are released after global placement, so members are looked up by name in the placed design. A member may stand up to 10 um outside its fence, which legalization allows.
+set planned_regions {lanes estimator engine_0 engine_1 soft_out control}
+set tolerance [expr {10.0 * $dbu}]
+foreach region_name $planned_regions {
+    set region [$floorplan_block findRegion $region_name]
+    if {$region eq "NULL"} {
+        result "region $region_name" 0 "no such region in the floorplan"
+        continue
+    }
+    set boundary [lindex [$region getBoundaries] 0]
+    set members 0
+    set outside 0
+    set missing 0
+    foreach group [$region getGroups] {
+        foreach member [$group getInsts] {
+            incr members
+            set inst [$block findInst [$member getName]]
+            if {$inst eq "NULL"} {
+                incr missing
+                continue
+            }
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+            if {$x < [$boundary xMin] - $tolerance || $x > [$boundary xMax] + $tolerance || $y < [$boundary yMin] - $tolerance || $y > [$boundary yMax] + $tolerance} {
+                incr outside
+            }
+        }
+    }
+    set region_box "[format %.0f [microns [$boundary xMin]]] [format %.0f [microns [$boundary yMin]]] [format %.0f [microns [$boundary xMax]]] [format %.0f [microns [$boundary yMax]]]"
+    result "region $region_name" [expr {$members > 0 && $outside == 0 && $missing <= $members / 100}] \
+        "$members members, $outside outside ($region_box), $missing no longer in the design"
+}
+
 # Check the pin sides by port group
 set west_strip [lindex $column_xs 0]
 set first_gap_left [expr {[lindex $column_xs 0] + $macro_width}]

@@ -24,4 +24,4 @@ lassign [$flipped getLocation] x y
 $flipped setLocation [expr {$x + $x_min - [$moved xMin]}] [expr {$y + $y_min - [$moved yMin]}]
 $flipped setPlacementStatus FIRM
 puts "Flipped [$flipped getName] to MX"
-write_db $::env(FLIPPED_DB)
+write_db $::env(EDITED_DB)

@@ -111,8 +111,10 @@ foreach chain {0 1 2 3 4 5 6 7 8 9 10 11} {
 set_io_pin_constraint -pin_names $north_pins -region top:${core_left}-${strip_right} -group -order
 set_io_pin_constraint -pin_names {core_clk axi_clk} -region top:${clock_left}-${clock_right} -group -order
 
-# Place the west pins, one quarter of the edge for each lane from lane 0 in the north
-set quarter [expr {($core_top - $core_bottom) / 4.0}]
+# Place the west pins, lane 0 in the north, each lane in its own slot of the middle half of the edge
+# The lanes stand close together, so that lane_align and capture beside them are near all four.
+set lane_span [expr {$::env(LANE_PIN_SPAN) / 4.0}]
+set lane_middle [expr {($core_top + $core_bottom) / 2.0}]
 foreach lane {0 1 2 3} {
     set lane_pins {}
     for {set bit 15} {$bit >= 8} {incr bit -1} {
@@ -122,8 +124,9 @@ foreach lane {0 1 2 3} {
     for {set bit 7} {$bit >= 0} {incr bit -1} {
         lappend lane_pins "lane_data${lane}\[$bit\]"
     }
-    set lane_top [expr {$core_top - $lane * $quarter - 20.0}]
-    set lane_bottom [expr {$lane_top - $quarter + 40.0}]
+    set lane_center($lane) [expr {$lane_middle + (1.5 - $lane) * $lane_span}]
+    set lane_top [expr {$lane_center($lane) + 40.0}]
+    set lane_bottom [expr {$lane_center($lane) - 40.0}]
     set_io_pin_constraint -pin_names $lane_pins -region left:${lane_bottom}-${lane_top} -group -order
 }
 
@@ -168,6 +171,69 @@ for {set bit 0} {$bit < 32} {incr bit} {
 lappend axi_pins "s_axi_rresp\[0\]" "s_axi_rresp\[1\]" s_axi_rvalid s_axi_rready
 set_io_pin_constraint -pin_names $axi_pins -region bottom:${core_left}-${strip_right} -group -order
 place_pins -hor_layers met3 -ver_layers met2 -min_distance 2
+
+# Fence each unit in a region that follows the data flow
+# Flat instance names keep their unit path, with escaped brackets, so members are found by name prefix.
+# Lanes sit at their pins, alignment and capture beside them, the estimator against the first macro column, each engine in its channel clear of the macros' staging bands, soft_out in the ninth slot at the east pins, and the counters and AXI slave above the south pins. The buffer pool, reset control and the glue stay free, so that staging flops can sit in the bands beside their macros.
+proc add_region {name prefixes box} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    lassign $box left bottom right top
+    odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    set area 0.0
+    foreach inst [$block getInsts] {
+        foreach prefix $prefixes {
+            if {[string first $prefix [$inst getName]] == 0} {
+                $group addInst $inst
+                incr members
+                set master [$inst getMaster]
+                set area [expr {$area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+                break
+            }
+        }
+    }
+    set box_area [expr {($right - $left) * ($top - $bottom)}]
+    if {$members == 0} {
+        utl::error FLW 105 "Region $name has no members"
+    }
+    utl::info FLW 106 "Region $name: $members cells, [format %.0f $area] um2 in [format %.0f $left] [format %.0f $bottom] [format %.0f $right] [format %.0f $top], [format %.1f [expr {100.0 * $area / $box_area}]]% full"
+}
+
+# Bound the regions
+set band $::env(STAGING_BAND)
+set strip_left [expr {$core_left + 2.0}]
+set estimator_width $::env(ESTIMATOR_REGION_WIDTH)
+set estimator_height $::env(ESTIMATOR_REGION_HEIGHT)
+set channel_right [expr {$core_right - 2.0}]
+
+# Fence the lanes, alignment and capture together at the west pins
+# The placer counts every tap of the core as fixed area inside each region, about 152,000 um2, so a region smaller than that cannot be placed, and each lane has no region of its own. Its pins hold each lane's logic beside them.
+add_region lanes {u_lane_rx_0/ u_lane_rx_1/ u_lane_rx_2/ u_lane_rx_3/ u_lane_align/ u_burst_capture/} \
+    [list $strip_left [expr {$lane_middle - 2.0 * $lane_span}] [expr {$strip_left + $::env(LANE_REGION_DEPTH)}] [expr {$lane_middle + 2.0 * $lane_span}]]
+
+# Fence the estimator against the first macro column, between the two channels
+set estimator_right [expr {$column_x(0) - $band}]
+add_region estimator {u_estimator/} \
+    [list [expr {$estimator_right - $estimator_width}] [expr {$lane_middle - $estimator_height / 2.0}] $estimator_right [expr {$lane_middle + $estimator_height / 2.0}]]
+
+# Fence each engine in its channel, clear of the staging bands along the macro edges
+add_region engine_0 [list {g_engine\[0\].u_correction_engine/}] \
+    [list $column_x(0) [expr {$row_y(0) + $macro_height + $band}] $channel_right [expr {$row_y(1) - $band}]]
+add_region engine_1 [list {g_engine\[1\].u_correction_engine/}] \
+    [list $column_x(0) [expr {$row_y(1) + $macro_height + $band}] $channel_right [expr {$row_y(2) - $band}]]
+
+# Fence soft_out in the ninth slot, beside the east pins
+if {[llength $srams] == 8} {
+    add_region soft_out {u_soft_out/} [list [expr {$column_x(2) + 10.0}] [expr {$row_y(1) + 10.0}] $channel_right [expr {$row_y(1) + $macro_height - 10.0}]]
+}
+
+# Fence the counters and the AXI slave above the south pins
+add_region control {u_counters/ u_axi_regs/} \
+    [list $strip_left [expr {$core_bottom + 2.0}] [expr {$strip_left + $::env(CONTROL_REGION_WIDTH)}] [expr {$core_bottom + 2.0 + $::env(CONTROL_REGION_HEIGHT)}]]
 
 # Write the floorplan
 write_db $::env(OUTPUT_DB)

@@ -18,13 +18,17 @@ set_voltage_domain -name CORE -power vccd1 -ground vssd1
 define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_stripe -grid core_grid -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core_grid -layer met4 -width 1.6 -pitch $::env(PDN_MET4_PITCH) -offset [expr {$::env(PDN_MET4_PITCH) / 2.0}]
-add_pdn_stripe -grid core_grid -layer met5 -width 1.6 -pitch $::env(PDN_MET5_PITCH) -offset [expr {$::env(PDN_MET5_PITCH) / 2.0}]
+add_pdn_stripe -grid core_grid -layer met5 -width 1.6 -pitch $::env(PDN_MET5_PITCH) -offset $::env(PDN_MET5_OFFSET)
 add_pdn_connect -grid core_grid -layers {met1 met4}
 add_pdn_connect -grid core_grid -layers {met4 met5}
 
 # Drop met5 onto the met4 ring of each SRAM
 define_pdn_grid -name sram_grid -macro -cells sky130_sram_2kbyte_1rw1r_32x512_8 -voltage_domains CORE -halo {2 2 2 2} -grid_over_boundary
 add_pdn_connect -grid sram_grid -layers {met4 met5}
+
+# Cut the rows at each SRAM and its halo
+# The met1 followpins run along the rows, so rows left under the SRAMs put rails across the macros' own met1.
+cut_rows -halo_width_x $::env(PDN_MACRO_HALO_X) -halo_width_y $::env(PDN_MACRO_HALO_Y)
 
 # Keep the strap ends that reach past the last via, since they carry the supply pins
 pdngen -skip_trim

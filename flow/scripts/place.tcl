@@ -3,6 +3,16 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 estimate_parasitics -placement
 
+# Release the unit regions once global placement has used them
+# The legalizer crashed in its region pass on a cell padded beside a fence (DPL, checkPadding), and repair buffers join no region, so the units stay where global placement put them and the legalizer moves cells only locally.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 # Repair slew, capacitance and fanout at both corners and in both modes
 # Scan enable and test mode are released for this step, so that their nets are buffered for shift, and held again for timing repair.
 # A margin of 10% leaves room for the resizing that setup repair does next.
