@@ -8,3 +8,4 @@ place-3,3f56f7f,detailed placement with repair,0.005,0.000,0.138,0,,3111790,1064
 cts-1,5fc3a10,clock trees with setup and hold repair,0.020,0.000,0.080,,,,
 route-1,5ed534d,global and detailed routing,-1.730,-138.670,-0.030,0,1,,
 signoff-1,e3f794d,full sign-off (5ed534d with f97e64b's finish fix),-1.946,-93.420,-0.017,0,89173,845230,102524
+place-4,8937524,placement with unit regions and the grid cut at the macros,0.043,0.000,0.166,0,,3114654,106767
