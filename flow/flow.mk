@@ -3,6 +3,8 @@
 include flow/settings.mk
 include flow/settings_cts.mk
 include flow/settings_route.mk
+include flow/settings_repair.mk
+-include flow/settings_eco.mk
 
 # Tools and kits, where the environment does not name them
 export FLOW_HOME ?= /opt/orfs/flow
@@ -35,23 +37,29 @@ stitch_key := $(call content_key,$(global_place_key),flow/scripts/stitch.tcl)
 place_key := $(call content_key,$(stitch_key),flow/scripts/place.tcl)
 report_key := $(call content_key,$(place_key),flow/scripts/report.tcl flow/scripts/image.py)
 cts_key := $(call content_key,$(place_key),flow/settings_cts.mk flow/scripts/cts.tcl)
-global_route_key := $(call content_key,$(cts_key),flow/settings_route.mk flow/scripts/global_route.tcl)
-detail_route_key := $(call content_key,$(global_route_key),flow/scripts/detail_route.tcl)
-finish_key := $(call content_key,$(detail_route_key),flow/scripts/finish.tcl)
+shift_hold_key := $(call content_key,$(cts_key),constraints/shift.sdc flow/scripts/test_hold.tcl)
+capture_hold_key := $(call content_key,$(shift_hold_key),constraints/capture.sdc flow/scripts/test_hold.tcl)
+global_route_key := $(call content_key,$(capture_hold_key),flow/settings_route.mk flow/scripts/routing_layers.tcl flow/scripts/global_route.tcl)
+grt_repair_key := $(call content_key,$(global_route_key),flow/settings_repair.mk flow/scripts/grt_repair.tcl)
+detail_route_key := $(call content_key,$(grt_repair_key),flow/scripts/detail_route.tcl)
+eco_key := $(call content_key,$(detail_route_key),flow/settings_eco.mk flow/scripts/eco.tcl)
+finish_key := $(call content_key,$(eco_key),flow/scripts/finish.tcl)
 gds_key := $(call content_key,$(finish_key),flow/flow.mk)
 
-# Run one stage after synthesis: script, input database, output database, and 1 once the clock tree is built
+# Run one stage after synthesis: script, input database, output database, 1 once the clock tree is built, and constraints other than the functional ones
+# The log takes the stage's name, since one script may serve two stages.
 define run_stage
 	@mkdir -p $(FLOW_BUILD)/logs $(REPORTS_DIR) $(FLOW_STAMPS)
 	@echo "Running $(1) on $(2)"
-	CLOCK_TREE_BUILT=$(or $(4),0) INPUT_DB=$(2) OUTPUT_DB=$(3) openroad -exit -no_init -threads $(FLOW_THREADS) flow/scripts/$(1).tcl \
-	    > $(FLOW_BUILD)/logs/$(1).log 2>&1 || (tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1)
-	@rm -f $(FLOW_STAMPS)/$(1).*
+	SDC_FILE=$(or $(5),$(SDC_FILE)) CLOCK_TREE_BUILT=$(or $(4),0) INPUT_DB=$(2) OUTPUT_DB=$(3) \
+	    openroad -exit -no_init -threads $(FLOW_THREADS) flow/scripts/$(1).tcl \
+	    > $(FLOW_BUILD)/logs/$(notdir $(basename $@)).log 2>&1 || (tail -20 $(FLOW_BUILD)/logs/$(notdir $(basename $@)).log; exit 1)
+	@rm -f $(basename $@).*
 	@touch $@
 endef
 
 .PHONY: synth floorplan scan pdn tap global_place stitch place flow-reports check-floorplan check-floorplan-test
-.PHONY: cts global_route detail_route finish gds
+.PHONY: cts shift_hold capture_hold global_route grt_repair detail_route eco finish gds
 
 synth: $(FLOW_STAMPS)/synth.$(synth_key)
 floorplan: $(FLOW_STAMPS)/floorplan.$(floorplan_key)
@@ -63,8 +71,12 @@ stitch: $(FLOW_STAMPS)/stitch.$(stitch_key)
 place: $(FLOW_STAMPS)/report.$(report_key)
 flow-reports: $(FLOW_STAMPS)/report.$(report_key)
 cts: $(FLOW_STAMPS)/cts.$(cts_key)
+shift_hold: $(FLOW_STAMPS)/shift_hold.$(shift_hold_key)
+capture_hold: $(FLOW_STAMPS)/capture_hold.$(capture_hold_key)
 global_route: $(FLOW_STAMPS)/global_route.$(global_route_key)
+grt_repair: $(FLOW_STAMPS)/grt_repair.$(grt_repair_key)
 detail_route: $(FLOW_STAMPS)/detail_route.$(detail_route_key)
+eco: $(FLOW_STAMPS)/eco.$(eco_key)
 finish: $(FLOW_STAMPS)/finish.$(finish_key)
 gds: $(FLOW_STAMPS)/gds.$(gds_key)
 
@@ -108,14 +120,27 @@ $(FLOW_STAMPS)/place.$(place_key): $(FLOW_STAMPS)/stitch.$(stitch_key)
 $(FLOW_STAMPS)/cts.$(cts_key): $(FLOW_STAMPS)/place.$(place_key)
 	$(call run_stage,cts,$(FLOW_BUILD)/placed.odb,$(FLOW_BUILD)/cts.odb)
 
-$(FLOW_STAMPS)/global_route.$(global_route_key): $(FLOW_STAMPS)/cts.$(cts_key)
-	$(call run_stage,global_route,$(FLOW_BUILD)/cts.odb,$(FLOW_BUILD)/global_route.odb,1)
+# Repair hold under the one test clock, first in shift and then in capture
+$(FLOW_STAMPS)/shift_hold.$(shift_hold_key): $(FLOW_STAMPS)/cts.$(cts_key)
+	$(call run_stage,test_hold,$(FLOW_BUILD)/cts.odb,$(FLOW_BUILD)/shift_hold.odb,1,constraints/shift.sdc)
 
-$(FLOW_STAMPS)/detail_route.$(detail_route_key): $(FLOW_STAMPS)/global_route.$(global_route_key)
-	$(call run_stage,detail_route,$(FLOW_BUILD)/global_route.odb,$(FLOW_BUILD)/routed.odb,1)
+$(FLOW_STAMPS)/capture_hold.$(capture_hold_key): $(FLOW_STAMPS)/shift_hold.$(shift_hold_key)
+	$(call run_stage,test_hold,$(FLOW_BUILD)/shift_hold.odb,$(FLOW_BUILD)/capture_hold.odb,1,constraints/capture.sdc)
 
-$(FLOW_STAMPS)/finish.$(finish_key): $(FLOW_STAMPS)/detail_route.$(detail_route_key)
-	$(call run_stage,finish,$(FLOW_BUILD)/routed.odb,$(FLOW_BUILD)/final.odb,1)
+$(FLOW_STAMPS)/global_route.$(global_route_key): $(FLOW_STAMPS)/capture_hold.$(capture_hold_key)
+	$(call run_stage,global_route,$(FLOW_BUILD)/capture_hold.odb,$(FLOW_BUILD)/global_route.odb,1)
+
+$(FLOW_STAMPS)/grt_repair.$(grt_repair_key): $(FLOW_STAMPS)/global_route.$(global_route_key)
+	$(call run_stage,grt_repair,$(FLOW_BUILD)/global_route.odb,$(FLOW_BUILD)/grt_repair.odb,1)
+
+$(FLOW_STAMPS)/detail_route.$(detail_route_key): $(FLOW_STAMPS)/grt_repair.$(grt_repair_key)
+	$(call run_stage,detail_route,$(FLOW_BUILD)/grt_repair.odb,$(FLOW_BUILD)/routed.odb,1)
+
+$(FLOW_STAMPS)/eco.$(eco_key): $(FLOW_STAMPS)/detail_route.$(detail_route_key)
+	$(call run_stage,eco,$(FLOW_BUILD)/routed.odb,$(FLOW_BUILD)/eco.odb,1)
+
+$(FLOW_STAMPS)/finish.$(finish_key): $(FLOW_STAMPS)/eco.$(eco_key)
+	$(call run_stage,finish,$(FLOW_BUILD)/eco.odb,$(FLOW_BUILD)/final.odb,1)
 
 # Stream out the GDS with the cells' and the SRAMs' layouts merged
 KLAYOUT_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(FLOW_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
@@ -138,21 +163,8 @@ picture: gds
 	GDS_FILE=$(FLOW_BUILD)/final.gds LAYER_PROPERTIES=$(PLATFORM_DIR)/sky130hd.lyp IMAGE_FILE=$(REPORTS_DIR)/final.png \
 	    $(PYTHON_EXE) flow/scripts/gds_picture.py
 
-# Hand-off views: abstract, timing models at three corners, parasitics, netlist, GDS and constraints
-VIEWS_OUT = $(FLOW_BUILD)/handoff
-VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-
-.PHONY: views
-views: gds
-	@mkdir -p $(VIEWS_OUT) $(FLOW_BUILD)/logs
-	for corner in $(VIEW_CORNERS); do \
-	    VIEW_CORNER=$$corner VIEWS_OUT=$(VIEWS_OUT) INPUT_DB=$(FLOW_BUILD)/final.odb \
-	        openroad -exit -no_init -threads $(FLOW_THREADS) flow/scripts/views.tcl > $(FLOW_BUILD)/logs/views_$$corner.log 2>&1 \
-	        || { tail -20 $(FLOW_BUILD)/logs/views_$$corner.log; exit 1; }; \
-	done
-	cp $(FLOW_BUILD)/final.gds $(VIEWS_OUT)/barwon_bdm.gds
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_OUT)/
-	@ls -l $(VIEWS_OUT)
+# Hand-off views
+include flow/views.mk
 
 # Report timing, area and congestion, and draw the placement from a listing of its shapes
 $(FLOW_STAMPS)/report.$(report_key): $(FLOW_STAMPS)/place.$(place_key)
@@ -167,7 +179,7 @@ check-floorplan: place
 # Show that the floorplan check fails on a placed design with one SRAM flipped
 check-floorplan-test: place
 	@mkdir -p $(FLOW_BUILD)/checks
-	PLACED_DB=$(FLOW_BUILD)/placed.odb FLIPPED_DB=$(FLOW_BUILD)/checks/flipped.odb \
+	PLACED_DB=$(FLOW_BUILD)/placed.odb EDITED_DB=$(FLOW_BUILD)/checks/flipped.odb \
 	    openroad -exit -no_init tests/flip_macro.tcl > $(FLOW_BUILD)/checks/flip.log 2>&1
 	FLOORPLAN_DB=$(FLOW_BUILD)/floorplan.odb PLACED_DB=$(FLOW_BUILD)/checks/flipped.odb \
 	    openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl > $(FLOW_BUILD)/checks/flipped.txt 2>&1; \

@@ -97,10 +97,55 @@ repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 estimate_parasitics -placement
 
-# Build the trees of all six clocks
-# The tree builder takes clock gates as macro sinks and clusters them apart from the registers. Only the strongest clock buffer is used above the leaves, since the weaker ones drove the wide levels with slews near 1 ns.
+# Lay core_clk's trunk from its north pin straight down to the height of its sinks' centroid
+# The pin stands over the first column gap, where the trunk's buffers can stand between the macros; the centroid itself lies on a macro. A clkbuf_16 at the pin and one at least every CTS_TRUNK_SPACING um keep each stage's load near 0.1 pF, within the clock slew limit. The tree builder then starts from the trunk's last net.
+set core_net [[$block findBTerm core_clk] getNet]
+set sum_x 0.0
+set sum_y 0.0
+set sinks {}
+foreach iterm [$core_net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    lappend sinks $iterm
+}
+set centroid_x [expr {$sum_x / [llength $sinks]}]
+set centroid_y [expr {$sum_y / [llength $sinks]}]
+lassign [[$block findBTerm core_clk] getFirstPinLocation] found pin_x pin_y
+set trunk_length [expr {abs($pin_y - $centroid_y)}]
+set trunk_stages [expr {max(1, int(ceil($trunk_length / ($::env(CTS_TRUNK_SPACING) * $dbu))))}]
+set trunk_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set feed $core_net
+for {set stage 0} {$stage <= $trunk_stages} {incr stage} {
+    set fraction [expr {double($stage) / $trunk_stages}]
+    set buffer [odb::dbInst_create $block $trunk_master core_clk_trunk_$stage]
+    set net [odb::dbNet_create $block core_clk_trunk_net_$stage]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $net
+    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y + ($centroid_y - $pin_y) * $fraction)}]
+    $buffer setPlacementStatus PLACED
+    set feed $net
+}
+foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $feed
+}
+global_connect
+utl::info FLW 510 "core_clk trunk of [expr {$trunk_stages + 1}] clkbuf_16 over [format %.0f [expr {$trunk_length / $dbu}]] um to the centroid of [llength $sinks] sinks at ([format %.0f [expr {$centroid_x / $dbu}]], [format %.0f [expr {$centroid_y / $dbu}]])"
+detailed_placement
+estimate_parasitics -placement
+
+# Build the trees of all six clocks below their roots
+# The tree builder takes clock gates as macro sinks and clusters them apart from the registers. Only the strongest clock buffer is used above the leaves, since the weaker ones drove the wide levels with slews near 1 ns. Each gate copy drives its registers itself, because only the listed nets get a tree.
+set tree_roots [list [$feed getName]]
+foreach clock_port {axi_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3} {
+    lappend tree_roots [[[$block findBTerm $clock_port] getNet] getName]
+}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 clock_tree_synthesis \
+    -clk_nets $tree_roots \
     -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_16} \
     -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_8 \
@@ -112,8 +157,8 @@ clock_tree_synthesis \
     -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER) \
     -repair_clock_nets
 
-# Collect the nets that a clock net reaches through buffers and inverters alone
-proc ungated_nets {net} {
+# Collect the nets that a clock net reaches through buffers, inverters and clock gates
+proc clock_nets {net} {
     set found {}
     set pending [list $net]
     while {[llength $pending]} {
@@ -122,7 +167,8 @@ proc ungated_nets {net} {
         foreach iterm [$current getITerms] {
             if {[$iterm getIoType] ne "INPUT"} continue
             set master [[$iterm getInst] getMaster]
-            if {![regexp {__(clkbuf|buf|clkinv|inv)_} [$master getName]]} continue
+            if {![regexp {__(clkbuf|buf|clkinv|inv|sdlclkp)_} [$master getName]]} continue
+            if {[string match *sdlclkp* [$master getName]] && [[$iterm getMTerm] getName] ne "CLK"} continue
             foreach output [[$iterm getInst] getITerms] {
                 if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
                     lappend pending [$output getNet]
@@ -133,14 +179,16 @@ proc ungated_nets {net} {
     return $found
 }
 
-# Hang each SRAM clock pin on the nearest leaf net of the ungated tree
-# A leaf net is one that drives flop clock pins directly.
+# Give each SRAM clock pin a leaf buffer of its own at the pin
+# The buffer takes its input from the net that feeds the leaf driver of the nearest register, so that the macro is clocked one stage after that driver's input, as the register is. A pin hung on a leaf net itself lay up to 775 um from the leaf and broke the clock slew limit.
+set sram_buffer_master [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)]
+set sram_buffers 0
 foreach item $sram_pins {
     lassign $item iterm net_name
     lassign [$iterm getAvgXY] found pin_x pin_y
     set best ""
     set best_distance 1e18
-    foreach net [ungated_nets [$block findNet $net_name]] {
+    foreach net [clock_nets [$block findNet $net_name]] {
         foreach load [$net getITerms] {
             if {[[$load getMTerm] getName] ne "CLK"} continue
             if {![string match sky130_fd_sc_hd__sdfxtp_* [[[$load getInst] getMaster] getName]]} continue
@@ -155,13 +203,43 @@ foreach item $sram_pins {
     if {$best eq ""} {
         utl::error FLW 502 "No leaf of $net_name reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
-    $iterm connect $best
-    utl::info FLW 503 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [format %.0f [expr {$best_distance / double($dbu)}]] um from its nearest flop"
-}
 
-# Drive each clock from a strong buffer at its pin
+    # Find the leaf driver's own input net
+    set driver ""
+    foreach candidate [$best getITerms] {
+        if {[$candidate getIoType] eq "OUTPUT"} {
+            set driver [$candidate getInst]
+        }
+    }
+    set feed ""
+    if {$driver ne ""} {
+        set input_name [expr {[string match *sdlclkp* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        set feed [[$driver findITerm $input_name] getNet]
+    }
+    if {$feed eq "" || $feed eq "NULL"} {
+        set feed $best
+    }
+
+    # Place the buffer at the pin and drive the pin alone
+    set macro_name [[$iterm getInst] getName]
+    set pin_name [[$iterm getMTerm] getName]
+    set buffer [odb::dbInst_create $block $sram_buffer_master "[string map {/ _} $macro_name]_${pin_name}_buffer"]
+    set leaf [odb::dbNet_create $block "[string map {/ _} $macro_name]_${pin_name}_clock"]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $leaf
+    $iterm connect $leaf
+    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    incr sram_buffers
+    utl::info FLW 503 "$macro_name/$pin_name buffered from [$feed getName], its nearest register [format %.0f [expr {$best_distance / double($dbu)}]] um away"
+}
+global_connect
+utl::info FLW 508 "$sram_buffers SRAM clock pin buffers"
+
+# Drive each other clock from a strong buffer at its pin
 # The tree's root lies at the centre of its sinks, up to 2 mm from the pin, which the port's own driver would drive with a 1.3 ns slew.
-foreach clock_port {core_clk axi_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3} {
+foreach clock_port {axi_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3} {
     set bterm [$block findBTerm $clock_port]
     lassign [$bterm getFirstPinLocation] found port_x port_y
     set loads [get_pins -of_objects [get_nets [[$bterm getNet] getName]] -filter "direction == input"]
@@ -175,26 +253,66 @@ detailed_placement
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
-# Delay axi_clk's tree to core_clk's mean arrival at the slow corner
-# Paths between the two clocks are timed as synchronous, and the axi_clk tree is far smaller, so a chain of clock buffers at its root makes up the difference.
+# Delay axi_clk's tree and the lane trees towards core_clk's mean arrival at the slow corner
+# Paths between axi_clk and core_clk are timed as synchronous, and in scan shift and capture one test clock drives all six pins, so the smaller trees are delayed by clock buffers at their roots. A lane tree stops short of its own insertion limit, which lane input hold depends on.
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
-set axi_port_net [[$block findBTerm axi_clk] getNet]
-set added 0
-while {[mean_clock_arrival axi_clk ss_100C_1v60] < [mean_clock_arrival core_clk ss_100C_1v60] - $::env(CTS_AXI_BALANCE)} {
-    lassign [[$block findBTerm axi_clk] getFirstPinLocation] found port_x port_y
-    set loads [get_pins -of_objects [get_nets [$axi_port_net getName]] -filter "direction == input"]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins $loads \
-        -location [list [expr {$port_x / double($dbu)}] [expr {$port_y / double($dbu)}]] \
-        -buffer_name axi_clk_delay_$added -net_name axi_clk_delay_net_$added
-    incr added
-    if {$added > 40} {
-        utl::error FLW 504 "axi_clk still arrives early after $added delay buffers"
+proc latest_clock_arrival {clock} {
+    set latest 0.0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && $arrival > $latest} {
+            set latest $arrival
+        }
     }
-    detailed_placement
-    estimate_parasitics -placement
+    return $latest
 }
-utl::info FLW 505 "axi_clk: $added delay buffers, mean [format %.3f [mean_clock_arrival axi_clk ss_100C_1v60]] ns against core_clk [format %.3f [mean_clock_arrival core_clk ss_100C_1v60]] ns at ss_100C_1v60"
+# axi_clk takes clkbuf_2 steps of about 0.25 ns, fine enough for its 0.1 ns balance, and the lanes the clock delay cell, about twice as long, since each step costs a new estimate of the whole design.
+set balances [list axi_clk $::env(CTS_AXI_BALANCE) 1e9 sky130_fd_sc_hd__clkbuf_2]
+foreach lane {0 1 2 3} {
+    lappend balances lane_clk$lane $::env(CTS_LANE_BALANCE) $::env(CTS_LANE_INSERTION_MAX) sky130_fd_sc_hd__clkdlybuf4s50_1
+}
+foreach {clock_name balance insertion_max delay_cell} $balances {
+    set port_net [[$block findBTerm $clock_name] getNet]
+    set target [expr {[mean_clock_arrival core_clk ss_100C_1v60] - $balance}]
+    set added 0
+    while {[mean_clock_arrival $clock_name ss_100C_1v60] < $target} {
+        lassign [[$block findBTerm $clock_name] getFirstPinLocation] found port_x port_y
+        set loads [get_pins -of_objects [get_nets [$port_net getName]] -filter "direction == input"]
+        insert_buffer -buffer_cell $delay_cell -load_pins $loads \
+            -location [list [expr {$port_x / double($dbu)}] [expr {$port_y / double($dbu)}]] \
+            -buffer_name ${clock_name}_delay_$added -net_name ${clock_name}_delay_net_$added
+        incr added
+        estimate_parasitics -placement
+        # Take the last buffer out again if it carries the tree past its insertion ceiling
+        if {[latest_clock_arrival $clock_name] > $insertion_max} {
+            incr added -1
+            set buffer ""
+            foreach iterm [$port_net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set buffer [$iterm getInst]
+                }
+            }
+            set delayed_net [[$buffer findITerm X] getNet]
+            foreach iterm [$delayed_net getITerms] {
+                if {[$iterm getInst] eq $buffer} continue
+                $iterm disconnect
+                $iterm connect $port_net
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $delayed_net
+            estimate_parasitics -placement
+            utl::info FLW 509 "$clock_name stops below its insertion ceiling of $insertion_max ns"
+            break
+        }
+        if {$added > 40} {
+            utl::error FLW 504 "$clock_name still arrives early after $added delay buffers"
+        }
+    }
+    utl::info FLW 505 "$clock_name: $added delay buffers, mean [format %.3f [mean_clock_arrival $clock_name ss_100C_1v60]] ns against core_clk [format %.3f [mean_clock_arrival core_clk ss_100C_1v60]] ns at ss_100C_1v60"
+}
+detailed_placement
+estimate_parasitics -placement
 
 # Save the trees before repair
 write_db [file rootname $::env(OUTPUT_DB)]_tree.odb
@@ -209,6 +327,16 @@ report_clock_skew -setup -scenes ss_100C_1v60
 report_clock_skew -hold -scenes ff_n40C_1v95
 report_worst_slack -max
 report_worst_slack -min
+
+# Repair slew and capacitance with scan enable and test mode free
+# Both are held by case analysis in the functional constraints, which would leave the clock gate copies' test enables and the scan enable tree unrepaired.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+detailed_placement
+estimate_parasitics -placement
 
 # Repair setup at both corners with scan held off
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100

@@ -1,0 +1,39 @@
+# Repair on global-route parasitics
+
+source $::env(FLOW_SCRIPTS)/load.tcl
+
+# Set the routing layers and capacities of the global routing stage
+source $::env(FLOW_SCRIPTS)/routing_layers.tcl
+if {![grt::have_routes]} {
+    utl::error FLW 611 "The database holds no global routes"
+}
+
+# Report before repair
+estimate_parasitics -global_routing
+utl::info FLW 612 "Before repair on global-route parasitics"
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+# Repair setup and hold, rerouting only the nets that change
+# The passes are bounded, because on global-route parasitics the resizer made no progress for 20 minutes at this size when left unbounded. The ECO stage on the routed database repairs the rest on extracted parasitics.
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns $::env(GRT_REPAIR_TNS) -max_passes $::env(GRT_REPAIR_PASSES)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+
+# Repair the antennas of the rerouted nets
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations $::env(GRT_ANTENNA_ITERATIONS) -ratio_margin $::env(GRT_ANTENNA_MARGIN)
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_repair_antennas.txt
+
+# Report after repair
+estimate_parasitics -global_routing
+utl::info FLW 613 "After repair on global-route parasitics"
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+write_db $::env(OUTPUT_DB)
