@@ -1,26 +1,51 @@
 # Hand-off views at one corner
 
-# Read one corner only, so that the timing model holds that corner's delays alone
 set corner $::env(VIEW_CORNER)
-set outputs $::env(VIEWS_OUT)
+set start [clock seconds]
+
+# Print progress with the time since the start
+proc progress {message} {
+    puts "views $::corner: $message ([expr {[clock seconds] - $::start}] s)"
+}
+
+# Read one corner only
+# With several corners loaded, the timing model takes the slow delays at every corner and hides the fast corner's hold.
 set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 read_liberty $cell_libs/sky130_fd_sc_hd__$corner.lib
-read_liberty $::env(SRAM_LIB)
-read_db $::env(INPUT_DB)
+read_liberty $::env(VIEWS_SRAM_LIB)
+read_db $::env(VIEWS_DB)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_sdc $::env(VIEWS_SDC)
+progress "read [file tail $::env(VIEWS_DB)] and [file tail $::env(VIEWS_SDC)]"
 
-# Extract the routed wires
-# The platform's extraction rules are nominal, so the slow and fast views differ in their cells only.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $outputs/barwon_bdm_$corner.spef
-read_spef $outputs/barwon_bdm_$corner.spef
+# Set the via resistances from the kit's typical resistor deck
+# The technology LEF gives the cut layers no resistance, so without these every via would extract as a short.
+set deck $::env(PDK_ROOT)/sky130A/libs.tech/ngspice/r+c/res_typical__cap_typical.spice
+set file [open $deck]
+set text [read $file]
+close $file
+foreach {layer parameter} {mcon rcl1 via rcvia via2 rcvia2 via3 rcvia3 via4 rcvia4} {
+    if {![regexp "\\+ $parameter=(\[0-9.eE+-\]+)" $text -> ohms]} {
+        utl::error FLW 951 "No $parameter in $deck"
+    }
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    puts "Cut layer $layer: $ohms ohm"
+}
+
+# Extract the routed wires with the kit's rules for this corner
+set rules [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
+define_process_corner -ext_model_index 0 $corner
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+progress "extracted with the $rules rules"
+set spef $::env(HANDOFF_DIR)/barwon_bdm_$corner.spef
+write_spef $spef
+read_spef $spef
+progress "wrote and read [file tail $spef]"
+
+# Log the worst slacks that the model rests on
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 # Write the timing model
-write_timing_model -library_name barwon_bdm_$corner -cell_name barwon_bdm $outputs/barwon_bdm_$corner.lib
-
-# Write the abstract and the netlist once, with the typical corner
-if {$corner eq "tt_025C_1v80"} {
-    write_abstract_lef -bloat_occupied_layers $outputs/barwon_bdm.lef
-    write_verilog $outputs/barwon_bdm.v
-}
+write_timing_model -library_name barwon_bdm_$corner -cell_name barwon_bdm $::env(VIEWS_MODEL)
+progress "wrote [file tail $::env(VIEWS_MODEL)]"
