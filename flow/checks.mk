@@ -17,14 +17,14 @@ OUTLINE_CHECK_DB ?= $(FLOW_BUILD)/floorplan.odb
 SLOW_SPEF ?=
 FAST_SPEF ?=
 
-.PHONY: clock-report gray-report outline-report own-checks-test
+.PHONY: clock-report gray-report scan-enable-report outline-report own-checks-test
 
 # Run one report at one corner: script, corner, parasitics
 define corner_report
 INPUT_DB=$(TIMING_CHECK_DB) CORNER=$(2) SPEF_FILE=$(3) \
     openroad -exit -no_init -threads $(OWN_CHECKS_THREADS) scripts/$(1).tcl > $(OWN_CHECKS_DIR)/$(1)_$(2).txt 2>&1; \
     status=$$?; \
-    grep -E "^(PASS|FAIL|CLOCK REPORT|GRAY REPORT)" $(OWN_CHECKS_DIR)/$(1)_$(2).txt; \
+    grep -E "^(PASS|FAIL|CLOCK REPORT|GRAY REPORT|SCAN ENABLE REPORT)" $(OWN_CHECKS_DIR)/$(1)_$(2).txt; \
     if [ $$status -ne 0 ]; then echo "$(1) at $(2) failed with status $$status, log in $(OWN_CHECKS_DIR)/$(1)_$(2).txt"; fi; \
     [ $$status -eq 0 ]
 endef
@@ -45,6 +45,15 @@ gray-report:
 	@status=0; \
 	( $(call corner_report,gray_report,ss_100C_1v60,$(SLOW_SPEF)) ) || status=1; \
 	( $(call corner_report,gray_report,ff_n40C_1v95,$(FAST_SPEF)) ) || status=1; \
+	exit $$status
+
+# Scan enable settling at both corners, under the shift constraints with scan_en free
+scan-enable-report:
+	@mkdir -p $(OWN_CHECKS_DIR)
+	@echo "Scan enable report on $(TIMING_CHECK_DB)"
+	@status=0; \
+	( SDC_FILE=constraints/shift.sdc; $(call corner_report,scan_enable_report,ss_100C_1v60,$(SLOW_SPEF)) ) || status=1; \
+	( SDC_FILE=constraints/shift.sdc; $(call corner_report,scan_enable_report,ff_n40C_1v95,$(FAST_SPEF)) ) || status=1; \
 	exit $$status
 
 # Outline and starting utilization on the floorplan
@@ -88,12 +97,18 @@ else \
 fi
 endef
 
+# Show the scan enable report failing on a clock gate whose test enable is open
+.PHONY: scan-enable-report-test
+scan-enable-report-test:
+	$(call failing_case,scan_enable_report,$(TEST_TIMING_DB),ss_100C_1v60,^FAIL scan_en reach: .*/SCE)
+
 # Show each check failing on its bad copy
 own-checks-test:
 	$(call failing_case,clock_report,$(TEST_TIMING_DB),ss_100C_1v60,^FAIL lane_clk0 skew: .* to u_lane_rx_0/write_pointer_gray)
 	$(call failing_case,gray_report,$(TEST_TIMING_DB),ss_100C_1v60,^FAIL lane 1 write pointer spread: .* to u_lane_align/g_lane.1..u_write_pointer_sync/stage1.2.)
 	$(call failing_case,outline_report,$(TEST_OUTLINE_DB),,^FAIL aspect ratio: core width over height 2)
+	$(MAKE) --no-print-directory scan-enable-report-test SDC_FILE=constraints/shift.sdc
 	@passed=$$(cat $(OWN_TEST_DIR)/*_report.result | grep -c "^passed"); \
-	    failed=$$((3 - passed)); \
+	    failed=$$((4 - passed)); \
 	    echo "own-checks-test: $$passed passed, $$failed failed"; \
 	    [ $$failed -eq 0 ]

@@ -26,14 +26,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
 # Set the wire parasitics
-if {$spef ne ""} {
-    puts "Reading parasitics from $spef"
-    read_spef $spef
-} else {
-    puts "Estimating parasitics from placement, no SPEF given"
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    estimate_parasitics -placement
-}
+load_parasitics $spef
 
 # Skew and insertion limits in ns, none of its own for axi_clk
 set limits {

@@ -32,3 +32,15 @@ foreach file [list $::env(INPUT_DB) $cell_lib $::env(SRAM_LIB) $::env(SDC_FILE) 
         exit 1
     }
 }
+
+# Read the corner's parasitics, or estimate them from placement without a SPEF
+proc load_parasitics {spef} {
+    if {$spef ne ""} {
+        puts "Reading parasitics from $spef"
+        read_spef $spef
+    } else {
+        puts "Estimating parasitics from placement, no SPEF given"
+        source $::env(PLATFORM_DIR)/setRC.tcl
+        estimate_parasitics -placement
+    }
+}

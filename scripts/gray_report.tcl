@@ -32,14 +32,7 @@ if {[info exists ::env(IDEAL_CLOCKS)] && $::env(IDEAL_CLOCKS) eq "1"} {
 read_sdc $::env(SDC_FILE)
 
 # Set the wire parasitics
-if {$spef ne ""} {
-    puts "Reading parasitics from $spef"
-    read_spef $spef
-} else {
-    puts "Estimating parasitics from placement, no SPEF given"
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    estimate_parasitics -placement
-}
+load_parasitics $spef
 
 # Find the first synchronizer stage of every bus
 set first_stages {}

@@ -12,8 +12,9 @@ CORES=${SIGNOFF_CORES:-10}
 source scripts/steps.sh
 
 # Judge a sign-off run by the command's own verdict
+# SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv, for the run whose figures the README gives.
 signoff_step() {
-    signoff run "$CONFIG" -j "$CORES" "$@" 2>&1 | tee build/signoff.log
+    signoff run "$CONFIG" -j "$CORES" ${SIGNOFF_RECORD:+--record} "$@" 2>&1 | tee build/signoff.log
     [ "${PIPESTATUS[0]}" -eq 0 ] && tail -1 build/signoff.log | grep -Eq "^SIGNOFF (PASS|OPEN)"
 }
 
@@ -49,6 +50,7 @@ slow_spef=$(ls $OUT/parasitics/ss_100C_1v60*.spef 2>/dev/null | head -1)
 fast_spef=$(ls $OUT/parasitics/ff_n40C_1v95*.spef 2>/dev/null | head -1)
 step clock-report make clock-report TIMING_CHECK_DB=build/barwon_bdm/final.odb SLOW_SPEF="$slow_spef" FAST_SPEF="$fast_spef"
 step gray-report make gray-report TIMING_CHECK_DB=build/barwon_bdm/final.odb SLOW_SPEF="$slow_spef" FAST_SPEF="$fast_spef"
+step scan-enable-report make scan-enable-report TIMING_CHECK_DB=build/barwon_bdm/final.odb SLOW_SPEF="$slow_spef" FAST_SPEF="$fast_spef"
 
 # Count the background checks
 echo "=== step own-checks: see build/own_checks.log"
