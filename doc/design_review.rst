@@ -105,5 +105,79 @@ fixed and one is open.
    * - R3
      - After a scan load, capture runs with one test clock on all six clock pins. The lane and core trees differ in insertion delay, so a capture path from a lane flop into the core, whose hold is cut in ``func`` and which ``shift`` does not use, can race and capture the wrong value.
      - Serious
-     - Open. A capture-mode timing check is needed, with hold repair on the lane-to-core crossings within the Gray-bus limits. The locked limits name only the modes ``func`` and ``shift``.
-     - Not yet covered
+     - A third timing mode, ``capture``, times these paths under the one test clock. The flow repairs hold in ``shift`` and then in ``capture`` after the clock tree, and the lane trees are delayed towards ``core_clk``'s insertion below their own ceiling.
+     - The sign-off's ``capture`` mode and the Gray-bus report on the final database (run ``signoff-2``)
+
+Third review
+------------
+
+The plan's changes after the first full pass, the unit regions, the designed
+clock trees and the capture mode, were reviewed in the same way by a reader
+given only the requirements and the plan. The reader worked eleven cases with
+figures from the cell library. Where a case names a run, that run shows the
+fix or the miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The plan priced each ``clkbuf_16`` stage of ``core_clk`` at 0.25 ns to 0.30 ns. At the loads that long repeater spacing gives, a stage takes 0.35 ns to 0.8 ns at ss_100C_1v60, and the path from the north pin to the far corners needs more stages than the budget counts, so the tree reaches 3.4 ns to 4.0 ns at best against 3.5 ns.
+     - Serious
+     - Three trees were built and measured: the stock builder with 500 um spacing, a designed trunk from the north pin with the builder below it, and the trunk with gate copies of ten registers and the builder's wires estimated on met4. The best reached 5.37 ns. The insertion limit stays open with that figure and its cause.
+     - Run ``cts-2``, clock report
+   * - T2
+     - A clock gate copy of 24 registers drives them itself. Their clock pins alone load ``sdlclkp_4`` with 0.043 pF, and with the wire of its tile its output slew reaches 0.19 ns to 0.32 ns at tt_025C_1v80, over the clock slew limit of 150 ps.
+     - Serious
+     - Gate copies now take at most ten registers each.
+     - Run ``signoff-2``, the sign-off's clock slew check
+   * - T3
+     - The lane trees are pushed towards ``core_clk``'s mean and held below a ceiling of 2.8 ns at the same time. With ``core_clk`` above 3.1 ns the two rules cannot both hold, and the plan did not say which wins.
+     - Moderate
+     - The ceiling wins. The flow stops adding delay before a lane tree's latest register passes 2.8 ns and takes back the step that crossed it.
+     - Run ``cts-2``, clock report
+   * - T4
+     - Under the one test clock every lane-to-core path needs 0.25 ns to 0.8 ns of hold repair at ss_100C_1v60. The repair lands on the Gray write-pointer buses, where one bit delayed and another not can spread a bus over 1.0 ns.
+     - Serious
+     - Hold is repaired in ``shift`` and ``capture`` in stages of their own. The Gray-bus report, run on the final database at both corners, shows whether the buses kept their spread. No bus is balanced by script before the repair.
+     - Run ``signoff-2``, the ``shift`` and ``capture`` hold checks and the Gray-bus report
+   * - T5
+     - ``scan_en`` is held by case analysis in all three modes, so no mode times its settling within 40% of the test period.
+     - Moderate
+     - A project script times ``scan_en`` alone under the test clock and holds its latest arrival at any test enable to 20 ns. It is seen to fail on a clock gate whose test enable is open.
+     - ``make scan-enable-report``, run ``signoff-2``
+   * - T6
+     - The ``soft_ready`` budget counted about 70 loads and one mux level, and charged a port register only half the skew target away from the mean arrival. Recounted, 0.04 ns to 1.06 ns remain.
+     - Moderate
+     - The RTL is frozen, so the sign-off's port timing decides. Placement gives ``soft_ready`` +0.57 ns at ss_100C_1v60 with ideal clocks.
+     - Run ``signoff-2``, ``func`` setup
+   * - T7
+     - If the constraints counted the lane inputs from the lane clock's mean arrival, the input registers' hold check would hide the lane insertion that it must guard.
+     - Moderate
+     - The functional constraints already count the lane inputs from the lane clock's edge at its pin, and only the soft-bit, AXI and test ports from the mean arrival.
+     - ``constraints/func.sdc``, lane input section
+   * - T8
+     - The west-side pins of ``u_burst_ram_2`` would lie under the estimator's region, where the buffer pool's cells for them could not stand.
+     - Minor
+     - The estimator's region stops 25 um short of the first macro column, and that band stays free for the buffer pool.
+     - Run ``place-4``, floorplan rules
+   * - T9
+     - The nets between the two channels cross the column gaps and were not in the gaps' routing budget.
+     - Minor
+     - They fit in the gaps' tracks by the reader's count, and global routing shows it.
+     - Run ``place-4``, global-route overflow 0
+   * - T10
+     - With three engines the plan has no floorplan: the ninth slot takes the third symbol macro and no channel is left for the third engine.
+     - Minor
+     - The plan states that the floorplan holds for two engines only, which is what is built.
+     - The implementation plan, section "Unit regions"
+   * - T11
+     - Several figures and mode counts in the plan disagreed after the capture mode was added.
+     - Minor
+     - The plan's text now names three modes throughout and gives one figure for each.
+     - The implementation plan

@@ -121,27 +121,65 @@ and staging flops are.
      - channel 1
      - south port 0 channel
 
-Units
-~~~~~
+Unit regions
+~~~~~~~~~~~~
 
-The west strip holds the lane receivers, the aligner, capture, the estimator,
-the counters, the AXI slave and the reset controller, about 12,000 cells. Each
-elastic buffer, with both its pointers and both their synchronizers, is placed
-at its lane's pins, because the Gray buses cannot be pipelined and must stay
-short. Capture writes rows 0 and 2 along the port 0 channels and row 1 from
-channel 2.
+Global placement runs with a fence for each unit, drawn from the data flow.
+Without fences both engines, at three times their planned size, spread out of
+their channels into the west strip and pulled the estimator apart, so that the
+worst setup path of the first full pass (run ``signoff-1``) crossed the strip
+from the frequency stage to the estimator's CORDIC through five repeaters.
 
-Channel 1 holds the read staging of rows 0 and 1 and engine 0, at its east end
-beside ``u_symbol_ram_0``. Channel 2 holds the read staging of row 2, the write
-staging of row 1 and engine 1, at its east end beside ``u_symbol_ram_1``. Each
-engine writes its symbol macro through the gap west of column 2, because that
-macro's port 0 faces a port 0 channel. With two engines, ``soft_out`` and the
-east pins sit in the ninth slot between the engines. With three, engine 2 sits
-in channel 1 west of engine 0, since its macro's port 1 faces channel 1, and
-``soft_out`` with the east pins moves to the east end of channel 2.
+.. list-table:: Unit regions (core coordinates at the frozen RTL, um)
+   :header-rows: 1
 
-Soft placement blockages keep the placer out of the column gaps, which are
-kept for wiring and for the buffers of the side pins below.
+   * - Region
+     - Units
+     - Place
+     - Size
+   * - ``lanes``
+     - ``u_lane_rx_0`` to ``u_lane_rx_3``, ``u_lane_align``, ``u_burst_capture``
+     - Against the west edge, over the lane pins in the middle half of the edge
+     - 340 x 1,000
+   * - ``estimator``
+     - ``u_estimator``
+     - Against the first macro column, between the two channel mouths
+     - 500 x 1,000
+   * - ``engine_0``
+     - ``g_engine[0].u_correction_engine``
+     - Channel 1, leaving a 25 um band along each macro edge
+     - 2,187 x 299
+   * - ``engine_1``
+     - ``g_engine[1].u_correction_engine``
+     - Channel 2, leaving the same bands
+     - 2,187 x 306
+   * - ``soft_out``
+     - ``u_soft_out``
+     - The ninth slot, beside the east pins
+     - 683 x 397
+   * - ``control``
+     - ``u_counters``, ``u_axi_regs``
+     - The south-west corner, over the AXI pins
+     - 800 x 400
+
+The buffer pool, the reset controller and the glue have no fence. The bands
+along the macro edges are left to the buffer pool, so that its read staging
+flops stand within 100 um of the ``dout`` pins, as the SRAM read budget needs.
+The four lanes share one fence with the aligner and capture, because the placer
+counts every tap of the core, about 152,000 um2, as fixed area inside each
+region, so that a region smaller than that cannot be placed. The lane pins hold
+each lane's logic beside them. The fences serve global placement only. Repair
+buffers join no region and the legalizer crashed in its region pass, so the
+fences are released before repair, and the units stay where global placement
+put them.
+
+With three engines the ninth slot takes the third symbol macro, and neither
+engine 2 nor ``soft_out`` has a fence. Only two engines are built.
+
+The floorplan script finds each region's members by their instance path, and
+the floorplan rules check that each region holds its units after global
+placement. Fenced, the engines fill about 73% of their channels by the placer's
+count, which includes a site of padding on each side of every cell.
 
 Pins
 ~~~~
@@ -156,7 +194,7 @@ Pins
    * - West
      - ``lane_clkN``, ``lane_rst_nN``, ``lane_dataN``, ``lane_validN``, ``lane_markerN``
      - 80
-     - One quarter of the edge for each lane, lane 0 in the north
+     - The middle half of the edge, a quarter of it for each lane, lane 0 in the north
    * - East
      - Soft-bit port
      - 34
@@ -384,7 +422,7 @@ Clocks and modes
      - 3.0 ns
 
 Setup uncertainty is 0.36 ns and hold uncertainty 0.05 ns on every clock in
-both modes. Cells and nets are derated by 5% early and late, and the SRAMs by
+all three modes. Cells and nets are derated by 5% early and late, and the SRAMs by
 10%, because they have only a typical view. The SRAM clock pins are balanced
 with the flops on the register tree, never on an early macro tree. The
 constraints are sourced again after the clock tree is built, so that port
@@ -402,8 +440,11 @@ budgets count from each clock's mean arrival at the flops.
    * - ``shift``
      - ``scan_en`` = 1, ``test_mode`` = 1
      - One 50 ns test clock on all six clock pins
+   * - ``capture``
+     - ``scan_en`` = 0, ``test_mode`` = 1
+     - One 50 ns test clock on all six clock pins
 
-In ``shift`` every port has 40% of the test clock's period outside the block.
+In ``shift`` and ``capture`` every port has 40% of the test clock's period outside the block.
 In ``func`` the test ports have 40% of the period of their chain's clock.
 
 ``axi_clk`` and ``core_clk`` come from one PLL with aligned edges, so the AXI
@@ -746,36 +787,102 @@ timing checks each gate's enable.
 Clock trees
 ~~~~~~~~~~~
 
-The flow builds all six trees in one step after detailed placement. You will
-find these steps in the clock tree stage, in this order.
+The flow builds all six trees in one step after detailed placement. The stock
+tree of the first full pass reached 6.6 ns of ``core_clk`` insertion at
+ss_100C_1v60 (run ``cts-1``), about 17 stages of ``clkbuf_16`` with repeaters
+every 150 um and two delay buffers at the root. A lightly loaded ``clkbuf_16``
+takes 0.30 ns to 0.35 ns a stage there, so the limit of 3.5 ns allows about
+eleven stages from the pin to a register. The budget below was the design's
+aim. Run ``cts-2`` measured three trees against it, and the best reached
+5.37 ns, because the tree builder's lower levels drive up to 0.57 pF at
+0.6 ns to 0.8 ns a stage. The limit stays open with that figure.
 
-1. The SRAM clock pins are taken off ``core_clk`` before the trees are built,
-   and each is hung afterwards on the nearest leaf net of the ungated register
-   tree. The tree builder would otherwise give the macros a short tree of their
-   own and clock them well before their staging flops.
-2. Every clock gate is split into copies of at most 24 registers each, one copy
-   at the centre of each tile of its registers, and sized to ``sdlclkp_4``.
-   Each copy takes the original gate's enable and test enable, so the logic is
-   unchanged. A gate for a whole engine (2,690 flops) otherwise hangs a deep
-   tree under one early clock pin, and balancing the ungated flops to it took
-   ``core_clk`` to 8.5 ns of insertion at the slow corner.
-3. The trees are built with ``clkbuf_16`` above the leaves and ``clkbuf_8`` at
-   the leaves, clusters of 20 registers within 60 um and of 8 gates within
-   150 um, and at most 150 um of wire between buffers.
-4. Each clock pin gets a ``clkbuf_16`` beside it. The tree's root lies at the
-   centre of its sinks, up to 2 mm away, which the port's own driver would
-   drive with a slew of 1.3 ns.
-5. ``axi_clk`` gets a chain of ``clkbuf_2`` cells at its root until its mean
-   arrival at the slow corner is within 0.1 ns of ``core_clk``'s, since the
-   paths between the two are timed as synchronous.
-6. The constraints are read again with propagated clocks, and setup and then
-   hold are repaired at both corners. Hold is repaired with ``scan_en`` free,
-   so that the shift paths along the chains are repaired too.
+.. list-table:: ``core_clk`` insertion budget at ss_100C_1v60, as designed
+   :header-rows: 1
 
-Capture after a scan load runs with ``scan_en`` low and one test clock on all
-six clock pins. Neither ``func`` nor ``shift`` times it, so the capture paths
-between the lane and core trees are unchecked until a capture mode is added.
-This is open, and the Barwon-BDM design review lists it.
+   * - Stage
+     - Cells
+     - Delay
+   * - Pin buffer, driving the trunk
+     - 1 ``clkbuf_16``
+     - 0.35 ns
+   * - Trunk from the north pin down to the sinks' centroid, about 1,030 um
+     - 2 ``clkbuf_16``
+     - 0.75 ns
+   * - Branches over the sinks, halving the area at each level to about 200 um x 250 um
+     - 6 to 7 ``clkbuf_16``
+     - 1.80 ns to 2.10 ns
+   * - Cluster buffer or clock gate copy
+     - 1 ``clkbuf_8`` or ``sdlclkp_4``
+     - 0.45 ns to 0.60 ns
+   * - Total
+     - 10 to 11 stages
+     - 3.35 ns to 3.80 ns
+
+The trunk runs on met4, the upright layer above the clocks' lowest layer,
+met3, at the layer's minimum width, with a ``clkbuf_16`` at least every
+600 um. A ``clkbuf_16`` then drives at most 600 um of met4, 0.089 pF at
+0.148 fF/um, and the next buffer's input, about 0.095 pF in all. Its output
+slew is then 0.115 ns at tt_025C_1v80 (0.123 ns at 0.105 pF in the cell's
+table), under the sign-off's clock slew limit of 150 ps, and its delay about
+0.38 ns at ss_100C_1v60. On met3, at 0.215 fF/um, the same stretch would load
+it with 0.13 pF and break the limit. The wire's own delay over 600 um is about
+6 ps on met4, so capacitance, not resistance, sets the spacing. The tree
+builder's branches below the trunk keep its own spacing of 500 um.
+
+The pin of ``core_clk`` lies on the north edge over the first column gap,
+113 um west of the centroid of its 8,996 registers and clock gates (global
+placement of the frozen RTL), so that the trunk runs straight down the gap
+between the macros to the centroid's height, where the tree builder's root
+stands. The centroid itself lies on a macro, where no buffer can stand.
+``axi_clk`` sits beside it.
+
+1. The SRAM clock pins are taken off ``core_clk`` before the trees are built.
+   Each then gets a ``clkbuf_8`` of its own at the pin, fed from the net that
+   feeds the leaf driver of the nearest register, so that the macro is clocked
+   one stage after that driver's input, like the register. In the first full
+   pass the pins hung on leaf nets up to 775 um away and broke the clock slew
+   limit.
+2. Every clock gate is split into copies of at most ten registers each, one
+   copy at the centre of each tile of its registers, and sized to
+   ``sdlclkp_4``. Each copy takes the original gate's enable and test enable,
+   so the logic is unchanged, and drives its registers itself. Ten clock pins
+   and about 150 um of wire load it with 0.045 pF, under the 0.047 pF at which
+   its slew reaches 150 ps at tt_025C_1v80.
+3. ``core_clk`` gets its trunk, and the tree builder builds every clock below
+   its root net, with ``clkbuf_16`` above the leaves, ``clkbuf_8`` cluster
+   buffers over 20 registers within 60 um, and at most 500 um of wire between
+   buffers. Each other clock pin gets a ``clkbuf_16`` beside it.
+4. ``axi_clk`` gets a chain of ``clkbuf_2`` cells at its root until its mean
+   arrival at the slow corner is within 0.1 ns of ``core_clk``'s, well inside
+   the specification's 0.3 ns, since the paths between the two are timed as
+   synchronous. Each lane tree gets a chain of ``clkdlybuf4s50_1`` cells
+   towards ``core_clk``'s mean, but its latest register stays below 2.8 ns,
+   under its own limit of 3.0 ns, on which the lane inputs' hold depends. The
+   ceiling wins: the step that crosses it is taken back. In ``shift`` and
+   ``capture`` one test clock drives all six pins, so the lane and core trees
+   then differ by the gap between ``core_clk``'s insertion and the lane
+   ceiling, which hold repair in the test modes covers.
+5. The constraints are read again with propagated clocks. Slew and
+   capacitance are repaired with ``scan_en`` and ``test_mode`` free of case
+   analysis, so that the clock gate copies' test enables and the scan enable
+   tree are buffered, and then setup and hold at both corners, hold with
+   ``scan_en`` free. Two stages of their own then repair hold once with the
+   ``shift`` and once with the ``capture`` constraints, each in a session with
+   only that mode's constraints, since OpenSTA cannot hold two modes' port
+   delays on one port.
+
+Test clock and capture
+~~~~~~~~~~~~~~~~~~~~~~
+
+Capture after a scan load runs with ``scan_en`` low, ``test_mode`` high and one
+50 ns test clock on all six clock pins. The ``capture`` mode times it. Every
+synchronizer is bypassed, and the paths from lane registers to core registers,
+which ``func`` times as crossings, are then paths of one clock whose hold
+depends on the gap between the lane and core trees. The same gap sets the
+port skew of the test clock, which the sign-off holds to 1.5 ns in ``shift``
+and ``capture``. ``scan_en`` reaches every flop through a buffer tree, and must
+settle within 40% of the test period, 20 ns, after its pin.
 
 Routing and finishing
 ---------------------
@@ -898,7 +1005,7 @@ Project scripts
 ~~~~~~~~~~~~~~~
 
 The sign-off command checks the testbench, equivalence, crossings, timing in
-both modes at both corners, the layout, power and IR. The project's own
+all three modes at three corners, the layout, power and IR. The project's own
 scripts cover the targets that it does not measure. Each is run once on a bad
 input and must fail there (``make own-checks-test``, ``make sims-test`` and
 ``make check-floorplan-test``), and each fails when its tool, file or report
@@ -913,6 +1020,8 @@ section is missing. ``make signoff`` runs them all after the sign-off command.
      - Skew and insertion delay of each clock at the slow and fast corners, one corner a session, against the clock table above
    * - ``scripts/gray_report.tcl`` (``make gray-report``)
      - For each of the eight Gray buses, the spread of its bits at the first synchronizer flops (1.0 ns) and its longest bit (6.0 ns), at the slow and fast corners
+   * - ``scripts/scan_enable_report.tcl`` (``make scan-enable-report``)
+     - The latest arrival of ``scan_en`` at any scan flop's or clock gate's test enable, timed alone under the test clock, against 40% of the test period (20 ns), at the slow and fast corners
    * - ``scripts/outline_report.tcl`` (``make outline-report``)
      - Utilization and aspect ratio of the first floorplan against 46% and 1.5:1, by the project's own count of cells and macros
    * - ``scripts/shift_sim.sh`` (``make shift-sim``)
@@ -922,4 +1031,4 @@ section is missing. ``make signoff`` runs them all after the sign-off command.
    * - ``scripts/prove_demapper.sh``
      - SAT proofs of the demapper properties that make two branches unreachable and one mutant equivalent
    * - ``scripts/check_floorplan.tcl``
-     - The placed design and the flow's settings: utilization, keep-outs in the column gaps, pin sides, macro slots and orientations, scan chains and routing layers. CI runs it.
+     - The placed design and the flow's settings: utilization, keep-outs in the column gaps, unit regions, pin sides, macro slots and orientations, scan chains and routing layers. CI runs it.
