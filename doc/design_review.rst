@@ -144,7 +144,7 @@ fix or the miss.
    * - T4
      - Under the one test clock every lane-to-core path needs 0.25 ns to 0.8 ns of hold repair at ss_100C_1v60. The repair lands on the Gray write-pointer buses, where one bit delayed and another not can spread a bus over 1.0 ns.
      - Serious
-     - Hold is repaired in ``shift`` and ``capture`` in stages of their own. The Gray-bus report, run on the final database at both corners, shows whether the buses kept their spread. No bus is balanced by script before the repair.
+     - Hold is repaired in ``shift`` and ``capture`` in stages of their own, with every path between lane and core registers held to the functional 6.0 ns bound, so that the repair delays a crossing, a Gray bus included, only as far as that bound allows. A first run without the bound put 2.5 ns of hold buffers on the buffer words into the head registers, 8.1 ns against 5.6 ns. With the bound about 1 ns of test-mode hold stays open, since ``core_clk``'s insertion is over 5 ns and the lane trees stay under 2.8 ns. The Gray-bus report on the final database at both corners shows the buses' spread.
      - Run ``signoff-2``, the ``shift`` and ``capture`` hold checks and the Gray-bus report
    * - T5
      - ``scan_en`` is held by case analysis in all three modes, so no mode times its settling within 40% of the test period.

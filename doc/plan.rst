@@ -2,9 +2,9 @@ Barwon-BDM implementation plan
 ==============================
 
 Barwon-BDM is built as one flat level, ``barwon_bdm``, in sky130hd with
-``core_clk`` at 12.0 ns. It was planned at about 35,000 cells (118,000 at the first synthesis) and eight
-``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, or nine with a third correction
-engine. Data moves from west to east. The four lanes write their elastic
+``core_clk`` at 12.0 ns, 102,732 cells at synthesis of the frozen RTL with two
+correction engines, and eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, or
+nine with a third engine. Data moves from west to east. The four lanes write their elastic
 buffers at the west pins, the core aligns them and captures each burst into
 pages of the burst macros, the estimator measures timing and frequency, a
 correction engine makes both passes, and the soft-bit port sends the LLRs from
@@ -41,6 +41,52 @@ estimated. With Booth multipliers and Brent-Kung adders (run ``synth-2``) the
 netlist has 102,524 cells and 0.640 mm2 of logic, which gives the outline
 below. The outline figures come from the floorplan of that netlist and the
 project's outline report.
+
+Size
+~~~~
+
+The plan's size is the measured one. It was first estimated at about 35,000
+cells, and the first full-size synthesis gave 117,960. With Booth multipliers
+and Brent-Kung adders the netlist of ``synth-2`` had 102,524 cells, and the
+frozen RTL, whose only change turned twelve unpacked arrays into packed ones,
+synthesizes to 102,732 (synthesis of run ``place-4``). The sign-off's size
+check passes it. The two engines take seven tenths of the design, and half of
+each engine is the 16APSK demapper.
+
+.. list-table:: Cells at synthesis of the frozen RTL, two engines
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Share
+   * - Each correction engine
+     - 35,653 and 35,626
+     - 34.7% each
+   * - of which the demapper
+     - 18,261 and 18,224
+     - 17.8% each
+   * - of which the complex rotator
+     - 4,987 each
+     - 4.9% each
+   * - of which the Farrow interpolator
+     - 4,566 each
+     - 4.4% each
+   * - Estimator
+     - 18,881
+     - 18.4%
+   * - Buffer pool, counters, AXI slave, soft-bit port, aligner, capture, lanes and resets
+     - 12,572
+     - 12.2%
+   * - Total
+     - 102,732
+     - 100%
+
+The demapper multiplies by the ring radii six times a symbol: the outer
+radius with the magnitudes of I and Q and with their sum and difference, and
+the inner radius with the sum and difference. Forming the products of the two
+magnitudes with each radius once, and the sums and differences from them, is
+an exact saving of area with no change of function. It waits for an
+area-recovery change after release 1.0, since the RTL is frozen.
 
 .. list-table:: Outline from synthesis run synth-2 (two engines)
    :header-rows: 1
@@ -870,7 +916,12 @@ stands. The centroid itself lies on a macro, where no buffer can stand.
    ``scan_en`` free. Two stages of their own then repair hold once with the
    ``shift`` and once with the ``capture`` constraints, each in a session with
    only that mode's constraints, since OpenSTA cannot hold two modes' port
-   delays on one port.
+   delays on one port. In those sessions the paths between lane and core
+   registers keep the functional bound of 6.0 ns, so that hold repair under
+   the test clock delays a crossing, a Gray bus included, only as far as that
+   bound leaves room. With ``core_clk`` at over 5 ns of insertion and the lane
+   trees below 2.8 ns, about 1 ns of test-mode hold on the crossings stays
+   unrepaired (run ``cts-3``).
 
 Test clock and capture
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -1,7 +1,8 @@
 # Clock skew and insertion report
 
 # The sinks of a clock are the clock pins of its registers and SRAMs, as all_registers finds
-# them. Each sink's arrival is the timer's late rising arrival at the pin with propagated
+# them, less the clock gates, whose latches all_registers counts although they are part of
+# the tree and drive the registers behind them. Each sink's arrival is the timer's late rising arrival at the pin with propagated
 # clocks, read per pin. Skew is the latest arrival less the earliest, and insertion is the
 # latest arrival less the arrival at the clock port. The constraints' 5% late derate stays
 # applied, so every figure reads up to 5% above the tree without derates. Only rising
@@ -60,6 +61,7 @@ dict for {clock_name limit} $limits {
     set sum 0.0
     set unreached {}
     foreach pin [all_registers -clock $clock_name -clock_pins] {
+        if {[string match *dlclkp* [get_property [$pin instance] ref_name]]} continue
         set arrival [get_property $pin arrival_max_rise]
         if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
             lappend unreached [get_full_name $pin]

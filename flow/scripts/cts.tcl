@@ -157,27 +157,8 @@ clock_tree_synthesis \
     -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER) \
     -repair_clock_nets
 
-# Collect the nets that a clock net reaches through buffers, inverters and clock gates
-proc clock_nets {net} {
-    set found {}
-    set pending [list $net]
-    while {[llength $pending]} {
-        set pending [lassign $pending current]
-        lappend found $current
-        foreach iterm [$current getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} continue
-            set master [[$iterm getInst] getMaster]
-            if {![regexp {__(clkbuf|buf|clkinv|inv|sdlclkp)_} [$master getName]]} continue
-            if {[string match *sdlclkp* [$master getName]] && [[$iterm getMTerm] getName] ne "CLK"} continue
-            foreach output [[$iterm getInst] getITerms] {
-                if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-                    lappend pending [$output getNet]
-                }
-            }
-        }
-    }
-    return $found
-}
+# Collect the nets that a clock net reaches
+source $::env(FLOW_SCRIPTS)/clock_nets.tcl
 
 # Give each SRAM clock pin a leaf buffer of its own at the pin
 # The buffer takes its input from the net that feeds the leaf driver of the nearest register, so that the macro is clocked one stage after that driver's input, as the register is. A pin hung on a leaf net itself lay up to 775 um from the leaf and broke the clock slew limit.
