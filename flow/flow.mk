@@ -43,7 +43,11 @@ global_route_key := $(call content_key,$(capture_hold_key),flow/settings_route.m
 grt_repair_key := $(call content_key,$(global_route_key),flow/settings_repair.mk flow/scripts/grt_repair.tcl)
 detail_route_key := $(call content_key,$(grt_repair_key),flow/scripts/detail_route.tcl)
 eco_key := $(call content_key,$(detail_route_key),flow/settings_eco.mk flow/scripts/eco.tcl)
-finish_key := $(call content_key,$(eco_key),flow/scripts/finish.tcl)
+# FLOW_ECO=no takes the finish stage straight from detailed routing, for a run that leaves the ECO out
+FLOW_ECO ?= yes
+finish_input = $(if $(filter no,$(FLOW_ECO)),detail_route.$(detail_route_key),eco.$(eco_key))
+finish_db = $(if $(filter no,$(FLOW_ECO)),routed.odb,eco.odb)
+finish_key := $(call content_key,$(FLOW_ECO) $(finish_input),flow/scripts/finish.tcl)
 gds_key := $(call content_key,$(finish_key),flow/flow.mk)
 
 # Run one stage after synthesis: script, input database, output database, 1 once the clock tree is built, and constraints other than the functional ones
@@ -139,8 +143,8 @@ $(FLOW_STAMPS)/detail_route.$(detail_route_key): $(FLOW_STAMPS)/grt_repair.$(grt
 $(FLOW_STAMPS)/eco.$(eco_key): $(FLOW_STAMPS)/detail_route.$(detail_route_key)
 	$(call run_stage,eco,$(FLOW_BUILD)/routed.odb,$(FLOW_BUILD)/eco.odb,1)
 
-$(FLOW_STAMPS)/finish.$(finish_key): $(FLOW_STAMPS)/eco.$(eco_key)
-	$(call run_stage,finish,$(FLOW_BUILD)/eco.odb,$(FLOW_BUILD)/final.odb,1)
+$(FLOW_STAMPS)/finish.$(finish_key): $(FLOW_STAMPS)/$(finish_input)
+	$(call run_stage,finish,$(FLOW_BUILD)/$(finish_db),$(FLOW_BUILD)/final.odb,1)
 
 # Stream out the GDS with the cells' and the SRAMs' layouts merged
 KLAYOUT_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(FLOW_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef

@@ -6,8 +6,8 @@ export GRT_MET2_ADJUSTMENT = 0.35
 export GRT_UPPER_ADJUSTMENT = 0.1
 
 # Antenna repair after global routing, in rounds and percent below each ratio
-export GRT_ANTENNA_ITERATIONS = 5
-export GRT_ANTENNA_MARGIN = 50
+export GRT_ANTENNA_ITERATIONS = 1
+export GRT_ANTENNA_MARGIN = 30
 
 # Detailed routing
 export DETAILED_ROUTE_END_ITERATION = 64

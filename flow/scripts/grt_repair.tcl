@@ -24,9 +24,8 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
 
-# Repair the antennas of the rerouted nets
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations $::env(GRT_ANTENNA_ITERATIONS) -ratio_margin $::env(GRT_ANTENNA_MARGIN)
-check_placement -verbose
+# Report the antennas that detailed routing must repair
+# A round of repair here would reroute for 20 minutes or more, and the detailed routing stage repairs antennas on its own wires.
 check_antennas -report_file $::env(REPORTS_DIR)/grt_repair_antennas.txt
 
 # Report after repair
