@@ -9,5 +9,6 @@ export GRT_UPPER_ADJUSTMENT = 0.1
 export GRT_ANTENNA_ITERATIONS = 1
 export GRT_ANTENNA_MARGIN = 30
 
-# Detailed routing
+# Detailed routing, its last iteration and its rounds of antenna repair
 export DETAILED_ROUTE_END_ITERATION = 64
+export DETAILED_ROUTE_ANTENNA_ROUNDS = 0

@@ -19,9 +19,9 @@ if {![grt::have_routes]} {
 route_details
 
 # Repair the antennas that routing left, and route again
-# Each round reroutes only the nets whose diodes were added.
+# Each round ran the router over the whole design again at this size, 35 minutes and more, so the rounds are a setting and the ECO stage repairs antennas on its own reroute.
 set rounds 0
-while {[check_antennas] && $rounds < 3} {
+while {[check_antennas] && $rounds < $::env(DETAILED_ROUTE_ANTENNA_ROUNDS)} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
     route_details
     incr rounds
