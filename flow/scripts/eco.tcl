@@ -1,0 +1,313 @@
+# Timing ECO on the routed database
+
+source $::env(FLOW_SCRIPTS)/load.tcl
+
+# Stop early if a setting is missing
+foreach setting {ECO_SLOW_RULES ECO_FAST_RULES ECO_CUT_RESISTANCE ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_REPAIR_TNS
+        ECO_ANTENNA_ROUNDS ECO_ANTENNA_MARGIN HOLD_SLACK_MARGIN DETAILED_ROUTE_END_ITERATION} {
+    if {![info exists ::env($setting)]} {
+        utl::error FLW 710 "$setting is not set, see flow/settings_eco.mk"
+    }
+}
+set block [ord::get_db_block]
+set outputs [file dirname $::env(OUTPUT_DB)]
+set stage_start [clock seconds]
+
+# Report each step's run time and the peak memory so far
+proc step_done {name start} {
+    set status_file [open /proc/self/status]
+    set status [read $status_file]
+    close $status_file
+    if {![regexp {VmHWM:\s+(\d+)} $status match peak_kb]} {
+        utl::error FLW 701 "No peak memory in /proc/self/status"
+    }
+    utl::info FLW 702 [format "%s took %d s, peak memory %.1f GB" $name [expr {[clock seconds] - $start}] [expr {$peak_kb / 1048576.0}]]
+}
+
+# Remove fill, if the database holds any
+set fillers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        incr fillers
+    }
+}
+if {$fillers > 0} {
+    remove_fillers
+}
+utl::info FLW 703 "$fillers filler cells removed"
+
+# Give the cut layers their resistance for extraction
+set tech [ord::get_db_tech]
+foreach {layer_name ohms} $::env(ECO_CUT_RESISTANCE) {
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+        utl::error FLW 704 "No cut layer $layer_name in the technology"
+    }
+    $layer setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+
+# Extract each corner with its own rules and read the result into that corner
+proc extract_corners {outputs} {
+    foreach {corner rules} [list ss_100C_1v60 $::env(ECO_SLOW_RULES) ff_n40C_1v95 $::env(ECO_FAST_RULES)] {
+        set start [clock seconds]
+        extract_parasitics -ext_model_file $rules
+        write_spef $outputs/eco_$corner.spef
+        read_spef -corner $corner $outputs/eco_$corner.spef
+        step_done "Extraction at $corner" $start
+    }
+}
+
+# Measure timing and the electrical limits in the functional mode
+# Every list of violators is written to a report, and the counts are returned for the table.
+proc measure {label} {
+    set figures [dict create]
+    dict set figures setup_wns [sta::worst_slack -max -scene ss_100C_1v60]
+    dict set figures setup_tns [sta::total_negative_slack -max -scene ss_100C_1v60]
+    dict set figures setup_endpoints [sta::endpoint_violation_count max]
+    dict set figures hold_wns_ss [sta::worst_slack -min -scene ss_100C_1v60]
+    dict set figures hold_wns_ff [sta::worst_slack -min -scene ff_n40C_1v95]
+    dict set figures hold_tns [sta::total_negative_slack -min]
+    dict set figures hold_endpoints [sta::endpoint_violation_count min]
+    dict set figures slew_pins [sta::max_slew_violation_count]
+    dict set figures cap_pins [sta::max_capacitance_violation_count]
+    report_check_types -max_slew -max_capacitance -violators -format end > $::env(REPORTS_DIR)/eco_electrical_$label.rpt
+    report_checks -path_delay max -group_path_count 5 -format full_clock > $::env(REPORTS_DIR)/eco_setup_$label.rpt
+    report_checks -path_delay min -group_path_count 5 -format full_clock > $::env(REPORTS_DIR)/eco_hold_$label.rpt
+    utl::info FLW 705 [format "%s: setup %.3f ns (TNS %.2f ns, %d endpoints), hold %.3f ns at ss and %.3f ns at ff (%d endpoints), %d pins over the slew limit, %d over capacitance" \
+        $label [dict get $figures setup_wns] [dict get $figures setup_tns] [dict get $figures setup_endpoints] \
+        [dict get $figures hold_wns_ss] [dict get $figures hold_wns_ff] [dict get $figures hold_endpoints] \
+        [dict get $figures slew_pins] [dict get $figures cap_pins]]
+    return $figures
+}
+
+# Count the violations in a router report
+# A missing report means that the router did not finish, so it stops the stage.
+proc router_violations {report} {
+    if {![file exists $report]} {
+        utl::error FLW 708 "No router violation report $report"
+    }
+    set report_file [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $report_file]]
+    close $report_file
+    return $count
+}
+
+# Keep a copy of every routed wire as the net's global wire
+# Extraction rewrites each wire in its own order, and the detailed router then stops on the rewritten wires of nets that it did not touch (DRT-1010, a non-orthogonal wire). The copies are put back before routing.
+set start [clock seconds]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        [odb::dbWire_create $net 1] append $wire
+    }
+}
+
+# Estimate every net from placement, then annotate the extracted parasitics over the estimates
+# Repair then estimates only the nets that it changes from placement, and every other net keeps its extracted parasitics.
+estimate_parasitics -placement
+extract_corners $outputs
+set before [measure before]
+set antennas_before [check_antennas]
+set drc_before [router_violations $::env(REPORTS_DIR)/detail_route_drc.rpt]
+step_done "Extraction and report before repair" $start
+
+# Record every instance and the pins of every signal net
+proc net_pins {block} {
+    set pins_of_net [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [$bterm getName]
+        }
+        dict set pins_of_net [$net getName] [lsort $pins]
+    }
+    return $pins_of_net
+}
+set start [clock seconds]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set pins_before [net_pins $block]
+step_done "Netlist record" $start
+
+# Repair slew and capacitance with scan and test mode free
+# The case analysis hides the scan enable and test mode nets from repair, and those nets reach every clock gate copy's test enable.
+set start [clock seconds]
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+step_done "Slew and capacitance repair" $start
+
+# Repair setup
+set start [clock seconds]
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS)
+step_done "Setup repair" $start
+
+# Repair hold with scan enable free, so that shift paths along the chains are repaired too
+set start [clock seconds]
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
+step_done "Hold repair" $start
+
+# Legalize the new and resized cells only
+# Every other placed cell is locked for the legalizer, so that routed neighbours stay where they are.
+set start [clock seconds]
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} continue
+    if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+step_done "Legalization" $start
+
+# Find the cells that are new, resized or moved, and the removed ones
+set changed_cells {}
+set current_cells [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set record [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    dict set current_cells $name 1
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $record} {
+        lappend changed_cells $inst
+    }
+}
+set removed_cells 0
+foreach name [dict keys $cells_before] {
+    if {![dict exists $current_cells $name]} {
+        incr removed_cells
+    }
+}
+utl::info FLW 706 "[llength $locked] cells held in place, [llength $changed_cells] new, resized or moved, $removed_cells removed"
+
+# Find every net whose pins changed or moved
+set start [clock seconds]
+set pins_after [net_pins $block]
+set changed_nets [dict create]
+dict for {name pins} $pins_after {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+        dict set changed_nets $name 1
+    }
+}
+foreach inst $changed_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed_nets [$net getName] 1
+        }
+    }
+}
+
+# Put the routed wires back on every other net, and leave the changed nets without wires
+set unwired 0
+foreach net [$block getNets] {
+    set saved [$net getGlobalWire]
+    if {$saved eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    if {[dict exists $changed_nets [$net getName]]} {
+        incr unwired
+    } else {
+        [odb::dbWire_create $net] append $saved
+    }
+    odb::dbWire_destroy $saved
+}
+utl::info FLW 707 "[dict size $changed_nets] nets changed, $unwired wires removed"
+step_done "Wire restore" $start
+
+# Route the changed nets globally
+# The global router routes only the nets without wires, so every other net keeps its guides and its wires. Its incremental mode is not used, because it loads no routes from a routed database and stopped repair_timing with GRT-0703.
+set start [clock seconds]
+source $::env(FLOW_SCRIPTS)/routing_layers.tcl
+global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt -verbose
+
+# Check that every changed net with two pins or more has guides
+set unguided 0
+foreach name [dict keys $changed_nets] {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [llength [$net getGuides]] == 0} {
+        utl::warn FLW 711 "$name has no route guides"
+        incr unguided
+    }
+}
+if {$unguided > 0} {
+    utl::error FLW 712 "$unguided changed nets have no route guides"
+}
+step_done "Global routing of the changed nets" $start
+
+# Route in detail as the detailed routing stage does
+proc route_details {} {
+    detailed_route \
+        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+        -or_seed 1 \
+        -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
+        -verbose 1
+}
+set start [clock seconds]
+file delete $::env(REPORTS_DIR)/eco_drc.rpt
+route_details
+step_done "Detailed routing" $start
+
+# Repair the antennas that routing left, and route again
+set rounds 0
+while {[check_antennas] && $rounds < $::env(ECO_ANTENNA_ROUNDS)} {
+    set start [clock seconds]
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $::env(ECO_ANTENNA_MARGIN)
+    route_details
+    incr rounds
+    step_done "Antenna round $rounds" $start
+}
+set antennas_after [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.txt]
+
+# Count the router's violations
+set drc_after [router_violations $::env(REPORTS_DIR)/eco_drc.rpt]
+
+# Write the routed database before extracting again
+# The database must keep the router's own wires, and the parasitics of the first extraction are dropped from it.
+odb::dbBlock_destroyParasitics $block [$block getNets]
+write_db $::env(OUTPUT_DB)
+
+# Extract again and report
+set start [clock seconds]
+extract_corners $outputs
+set after [measure after]
+step_done "Extraction and report after repair" $start
+
+# Print the table of figures before and after
+set rows {
+    setup_wns "Setup WNS at ss_100C_1v60 (ns)" %.3f
+    setup_tns "Setup TNS at ss_100C_1v60 (ns)" %.2f
+    setup_endpoints "Setup violating endpoints" %d
+    hold_wns_ss "Hold WNS at ss_100C_1v60 (ns)" %.3f
+    hold_wns_ff "Hold WNS at ff_n40C_1v95 (ns)" %.3f
+    hold_tns "Hold TNS (ns)" %.2f
+    hold_endpoints "Hold violating endpoints" %d
+    slew_pins "Pins over the slew limit" %d
+    cap_pins "Pins over the capacitance limit" %d
+}
+puts [format "%-34s %12s %12s" Figure Before After]
+foreach {key title number} $rows {
+    puts [format "%-34s %12s %12s" $title [format $number [dict get $before $key]] [format $number [dict get $after $key]]]
+}
+puts [format "%-34s %12d %12d" "Router violations" $drc_before $drc_after]
+puts [format "%-34s %12d %12d" "Antenna nets" $antennas_before $antennas_after]
+utl::info FLW 709 "ECO stage took [expr {([clock seconds] - $stage_start) / 60}] min"

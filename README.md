@@ -95,7 +95,17 @@ Open, each with a row in `signoff/pending`:
 - Test-mode hold between lane and core registers: with the lane trees under
   their 2.8 ns ceiling and `core_clk` over 5 ns, hold under the one test clock
   is repaired only as far as the functional crossing bound allows.
-- The full pass on the frozen RTL, its figures and `runs/signoff.csv`.
+- The full pass on the frozen RTL, its figures and `runs/signoff.csv`. The
+  pass under way (`make gds FLOW_ECO=no`, then the sign-off run) leaves out
+  the ECO stage and the antenna rounds of detailed routing for time, so its
+  setup and antenna figures are those before any repair on the routed
+  database.
+- The ECO stage (`flow/scripts/eco.tcl`) was developed on the routed database
+  of run `signoff-1`. Its extraction there read what the sign-off read
+  (setup -1.946 ns on 134 endpoints, 3,585 slew and 99 capacitance misses),
+  and its repair, legalization, incremental global routing of 3,544 changed
+  nets and detailed routing ran through. Its antenna rounds, its extraction
+  after repair and its figures after repair have not yet been seen end to end.
 
 ## Using the repository
 
