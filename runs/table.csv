@@ -9,3 +9,6 @@ cts-1,5fc3a10,clock trees with setup and hold repair,0.020,0.000,0.080,,,,
 route-1,5ed534d,global and detailed routing,-1.730,-138.670,-0.030,0,1,,
 signoff-1,e3f794d,full sign-off (5ed534d with f97e64b's finish fix),-1.946,-93.420,-0.017,0,89173,845230,102524
 place-4,8937524,placement with unit regions and the grid cut at the macros,0.043,0.000,0.166,0,,3114654,106767
+cts-3,4e3da53,clock trees with designed trunk and test-mode hold repair,-0.370,-4.110,0.090,,,,
+route-2,606e150,global routing with repair and detailed routing,-0.390,-2.850,0.090,0,0,,
+signoff-2,73b2b74,full sign-off of the frozen RTL without the ECO stage,-1.150,-17.230,-0.015,0,0,,102732

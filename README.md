@@ -12,10 +12,11 @@ in sky130hd with `core_clk` at 83.3 MHz (12.0 ns), eight
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows met2 to met5 of the routed GDS of the first full pass (run
-`signoff-1`, made by `make picture`): the lane, capture, estimator and register
-logic in the west strip, the engines in the two channels between the three
-rows of macros, and the met4 and met5 power straps. The placement of the
+The picture shows met2 to met5 of the routed GDS of the second full pass (run
+`signoff-2`, made by `flow/scripts/gds_picture.py`): the lanes, capture and
+the estimator in their regions of the west strip, the engines filling the two
+channels between the three rows of macros, `soft_out` in the ninth slot, and
+the met4 and met5 power straps. The placement of the
 frozen RTL with unit regions is in `doc/images/placement.png` (run `place-4`).
 
 ## Status
@@ -23,7 +24,7 @@ frozen RTL with unit regions is in `doc/images/placement.png` (run `place-4`).
 The design is **not signed off**. The RTL, the testbench, the reference model
 and the flow from synthesis through clock trees, routing, repair, fill and GDS
 are in place at full size, with the hand-off views and integration notes.
-The second pass (runs `place-4` to `route-2`) fixes the classes that the first
+The second pass (runs `place-4` to `signoff-2`, figures from commit `73b2b74`) fixes the classes that the first
 full pass failed at their causes: a grid cut at the macros, unit regions,
 designed clock trees, a capture mode, repair with scan enable free, repair
 after global routing, and an ECO stage on the routed database. Each figure
@@ -53,7 +54,18 @@ a review or a failing test.
 | Test-mode hold after repair, placement parasitics | 0 | shift -0.98 ns, capture +0.10 ns, crossings held to 6.0 ns | `cts-3` |
 | Global-route overflow | 0 | 0 | `route-2` |
 | Setup and hold on global-route parasitics | 0 | -2.01 ns (TNS -237.2 ns) and -0.09 ns before repair, -0.39 ns (TNS -2.85 ns) and +0.09 ns after | `route-2` |
-| Full sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL in the first full pass; the second full pass is under way | `signoff-1` |
+| Full sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass with lvs, drc and record cleared; antenna, slack, clocks and electrical open | `signoff-2` |
+| LVS and DRC | clean | clean (89,159 m1.2 markers in `signoff-1`) | `signoff-2` |
+| Setup, func, ss_100C_1v60, extracted | 0 | -1.15 ns on 76 endpoints, TNS -17.2 ns (missed) | `signoff-2` |
+| Hold, func, ff / tt | 0 | -0.015 ns on 1 endpoint / -0.061 ns on 4 (missed) | `signoff-2` |
+| Hold, shift and capture, ss_100C_1v60 | 0 | -0.56 ns on 21 lane-to-core endpoints (missed) | `signoff-2` |
+| Slew and capacitance, ss_100C_1v60 | 1.0 ns and Liberty's | 3,815 and 136 misses, no ECO in this pass (missed) | `signoff-2` |
+| Clock-pin slew at tt, port skew func / test | 150 ps, 0.5 ns / 1.5 ns | 2,463 pins up to 1.62 ns, 0.84 ns / 2.50 ns (missed) | `signoff-2` |
+| Antennas | none | 462 nets, no rounds after detailed routing (missed) | `signoff-2` |
+| Static IR drop, power | 3% | passes | `signoff-2` |
+| core_clk insertion and skew, final database, ss / ff | 3.5 ns and 0.6 ns | 6.09 / 2.19 ns and 2.57 / 0.87 ns (missed) | `signoff-2` clock report |
+| Gray buses, both corners | 1.0 ns spread, 6.0 ns longest bit | pass, widest 0.71 ns, longest 5.08 ns | `signoff-2` Gray-bus report |
+| Shift simulation (12 chains), four-state reset simulation | pass | pass on the final netlist | `signoff-2` |
 | rtl check on the frozen RTL | pass | 7 of 8 items pass, and the eighth only asks to remove the pending row | clock-tree database of `cts-3` |
 | Crossings and structure in func, shift and capture | pass | pass | clock-tree database of `cts-3` |
 | Scan enable settling, placed database | 20 ns | 5.5 ns at ss_100C_1v60 | `place-4` |
@@ -95,11 +107,14 @@ Open, each with a row in `signoff/pending`:
 - Test-mode hold between lane and core registers: with the lane trees under
   their 2.8 ns ceiling and `core_clk` over 5 ns, hold under the one test clock
   is repaired only as far as the functional crossing bound allows.
-- The full pass on the frozen RTL, its figures and `runs/signoff.csv`. The
-  pass under way (`make gds FLOW_ECO=no`, then the sign-off run) leaves out
-  the ECO stage and the antenna rounds of detailed routing for time, so its
-  setup and antenna figures are those before any repair on the routed
-  database.
+- The full pass on the frozen RTL (run `signoff-2`, figures in
+  `runs/signoff.csv`) left out the ECO stage and the antenna rounds of
+  detailed routing for time, so its setup, slew and antenna figures are those
+  before any repair on the routed database.
+- Clock-pin slew: the tree builder was given only the root nets, so clock
+  gates drive their registers without a tree below them (2,463 slow pins).
+- The scan enable report crashes in OpenROAD on the final database with the
+  sign-off SPEF, so scan_en settling is measured only on the placed database.
 - The ECO stage (`flow/scripts/eco.tcl`) was developed on the routed database
   of run `signoff-1`. Its extraction there read what the sign-off read
   (setup -1.946 ns on 134 endpoints, 3,585 slew and 99 capacitance misses),
