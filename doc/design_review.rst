@@ -134,17 +134,17 @@ fix or the miss.
    * - T2
      - A clock gate copy of 24 registers drives them itself. Their clock pins alone load ``sdlclkp_4`` with 0.043 pF, and with the wire of its tile its output slew reaches 0.19 ns to 0.32 ns at tt_025C_1v80, over the clock slew limit of 150 ps.
      - Serious
-     - Gate copies now take at most ten registers each.
-     - Run ``signoff-2``, the sign-off's clock slew check
+     - Gate copies took at most ten registers each in run ``signoff-2``, which left 2,388 register clock pins over 150 ps at tt_025C_1v80. They now take at most five.
+     - Runs ``signoff-2`` and ``cts-4``, the sign-off's clock slew check
    * - T3
      - The lane trees are pushed towards ``core_clk``'s mean and held below a ceiling of 2.8 ns at the same time. With ``core_clk`` above 3.1 ns the two rules cannot both hold, and the plan did not say which wins.
      - Moderate
-     - The ceiling wins. The flow stops adding delay before a lane tree's latest register passes 2.8 ns and takes back the step that crossed it.
-     - Run ``cts-2``, clock report
+     - The ceiling wins. The flow stops adding delay before a lane tree's latest register passes the ceiling, now 2.95 ns, takes back the step that crossed it and tries a finer cell next.
+     - Runs ``cts-2`` and ``cts-4``, clock report
    * - T4
      - Under the one test clock every lane-to-core path needs 0.25 ns to 0.8 ns of hold repair at ss_100C_1v60. The repair lands on the Gray write-pointer buses, where one bit delayed and another not can spread a bus over 1.0 ns.
      - Serious
-     - Hold is repaired in ``shift`` and ``capture`` in stages of their own, with every path between lane and core registers held to the functional 6.0 ns bound, so that the repair delays a crossing, a Gray bus included, only as far as that bound allows. A first run without the bound put 2.5 ns of hold buffers on the buffer words into the head registers, 8.1 ns against 5.6 ns. With the bound about 1 ns of test-mode hold stays open, since ``core_clk``'s insertion is over 5 ns and the lane trees stay under 2.8 ns. The Gray-bus report on the final database at both corners shows the buses' spread.
+     - Hold is repaired in ``shift`` and ``capture`` in stages of their own, with every path between lane and core registers held to the functional 6.0 ns bound, so that the repair delays a crossing, a Gray bus included, only as far as that bound allows. A first run without the bound put 2.5 ns of hold buffers on the buffer words into the head registers, 8.1 ns against 5.6 ns. With the bound about 1 ns of test-mode hold stayed open (run ``signoff-2``), since ``core_clk``'s insertion is over 5 ns and the lane trees stay under 3.0 ns. The head registers now get two delay cells at their data pins, which serve all eight words of their mux at once, and the core registers that lane registers reach are repaired with 0.4 ns more margin. The Gray-bus report on the final database at both corners shows the buses' spread.
      - Run ``signoff-2``, the ``shift`` and ``capture`` hold checks and the Gray-bus report
    * - T5
      - ``scan_en`` is held by case analysis in all three modes, so no mode times its settling within 40% of the test period.

@@ -889,23 +889,30 @@ stands. The centroid itself lies on a macro, where no buffer can stand.
    one stage after that driver's input, like the register. In the first full
    pass the pins hung on leaf nets up to 775 um away and broke the clock slew
    limit.
-2. Every clock gate is split into copies of at most ten registers each, one
+2. Every clock gate is split into copies of at most five registers each, one
    copy at the centre of each tile of its registers, and sized to
    ``sdlclkp_4``. Each copy takes the original gate's enable and test enable,
-   so the logic is unchanged, and drives its registers itself. Ten clock pins
-   and about 150 um of wire load it with 0.045 pF, under the 0.047 pF at which
-   its slew reaches 150 ps at tt_025C_1v80.
+   so the logic is unchanged, and drives its registers itself. Copies of ten
+   registers left 2,388 register clock pins over the 150 ps slew limit at
+   tt_025C_1v80 in run ``signoff-2``. With five, the two engine gates become
+   552 copies each and the design 1,733 copies in all.
 3. ``core_clk`` gets its trunk, and the tree builder builds every clock below
    its root net, with ``clkbuf_16`` above the leaves, ``clkbuf_8`` cluster
    buffers over 20 registers within 60 um, and at most 500 um of wire between
-   buffers. Each other clock pin gets a ``clkbuf_16`` beside it.
+   buffers. The builder ends its H-tree at 15 sinks a region and wires each
+   last-level buffer straight to up to 21 loads over some 800 by 700 um, so
+   every last-level net is then cut into tiles of at most four loads, each
+   driven by a ``clkbuf_16`` at its centre. In run ``signoff-2`` such nets
+   carried 0.58 pF at ss_100C_1v60 and gave their cluster buffers 1.8 ns of
+   delay. Each other clock pin gets a ``clkbuf_16`` beside it.
 4. ``axi_clk`` gets a chain of ``clkbuf_2`` cells at its root until its mean
    arrival at the slow corner is within 0.1 ns of ``core_clk``'s, well inside
    the specification's 0.3 ns, since the paths between the two are timed as
-   synchronous. Each lane tree gets a chain of ``clkdlybuf4s50_1`` cells
-   towards ``core_clk``'s mean, but its latest register stays below 2.8 ns,
-   under its own limit of 3.0 ns, on which the lane inputs' hold depends. The
-   ceiling wins: the step that crosses it is taken back. In ``shift`` and
+   synchronous. Each lane tree gets a chain of ``clkdlybuf4s50_1`` cells, and
+   then of ``clkbuf_2`` cells, towards ``core_clk``'s mean, but its latest
+   register stays below 2.95 ns on placement parasitics, under its own limit
+   of 3.0 ns, on which the lane inputs' hold depends. The ceiling wins: the
+   step that crosses it is taken back, and the finer cell is tried next. In ``shift`` and
    ``capture`` one test clock drives all six pins, so the lane and core trees
    then differ by the gap between ``core_clk``'s insertion and the lane
    ceiling, which hold repair in the test modes covers.
@@ -919,9 +926,13 @@ stands. The centroid itself lies on a macro, where no buffer can stand.
    delays on one port. In those sessions the paths between lane and core
    registers keep the functional bound of 6.0 ns, so that hold repair under
    the test clock delays a crossing, a Gray bus included, only as far as that
-   bound leaves room. With ``core_clk`` at over 5 ns of insertion and the lane
-   trees below 2.8 ns, about 1 ns of test-mode hold on the crossings stays
-   unrepaired (run ``cts-3``).
+   bound leaves room. The core registers that lane registers reach are repaired
+   with 0.4 ns more hold margin than the rest, since from placement parasitics
+   to extraction the core tree grew later by 0.7 ns and the lane trees did not
+   (run ``signoff-2``). Each of the aligner's head registers also gets two
+   delay cells at its data pin, which serve the eight words of its mux at once,
+   where hold repair had buffered each word's own branch up to the bound (run
+   ``cts-4``).
 
 Test clock and capture
 ~~~~~~~~~~~~~~~~~~~~~~

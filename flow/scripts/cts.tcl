@@ -18,6 +18,27 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 501 "[llength $sram_pins] SRAM clock pins held off the tree"
 
+# Cut located items into columns by x, then each column into tiles by y, each of at most limit items
+proc cut_tiles {keyed limit} {
+    set count [expr {int(ceil([llength $keyed] / double($limit)))}]
+    set columns [expr {int(ceil(sqrt($count)))}]
+    set keyed [lsort -real -index 0 $keyed]
+    set per_column [expr {int(ceil([llength $keyed] / double($columns)))}]
+    set tiles {}
+    for {set column 0} {$column < $columns} {incr column} {
+        set members [lsort -real -index 1 [lrange $keyed [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]]
+        set rows [expr {int(ceil([llength $members] / double($limit)))}]
+        set per_row [expr {int(ceil([llength $members] / double(max($rows, 1))))}]
+        for {set row 0} {$row < $rows} {incr row} {
+            set tile [lrange $members [expr {$row * $per_row}] [expr {($row + 1) * $per_row - 1}]]
+            if {[llength $tile] > 0} {
+                lappend tiles $tile
+            }
+        }
+    }
+    return $tiles
+}
+
 # Split each clock gate into copies near its registers, one for each cluster of sinks
 # A gate that drives thousands of flops puts a deep tree under one early clock pin, and balancing the free registers to it took the core_clk tree to 8.5 ns at the slow corner. Each copy takes the gate's own enable and test enable, drives one tile of its registers like a leaf buffer, and is sized up to drive it.
 set gate_limit $::env(CTS_GATE_MAX_SINKS)
@@ -36,24 +57,13 @@ foreach gate [$block getInsts] {
     set count [expr {int(ceil([llength $sinks] / double($gate_limit)))}]
     if {$count < 2} continue
 
-    # Cut the sinks into columns by x, then each column into tiles by y
-    set columns [expr {int(ceil(sqrt($count)))}]
+    # Cut the sinks into tiles
     set keyed {}
     foreach iterm $sinks {
         lassign [$iterm getAvgXY] found x y
         lappend keyed [list $x $y $iterm]
     }
-    set keyed [lsort -real -index 0 $keyed]
-    set per_column [expr {int(ceil([llength $keyed] / double($columns)))}]
-    set tiles {}
-    for {set column 0} {$column < $columns} {incr column} {
-        set members [lsort -real -index 1 [lrange $keyed [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]]
-        set rows [expr {int(ceil([llength $members] / double($gate_limit)))}]
-        set per_row [expr {int(ceil([llength $members] / double(max($rows, 1))))}]
-        for {set row 0} {$row < $rows} {incr row} {
-            lappend tiles [lrange $members [expr {$row * $per_row}] [expr {($row + 1) * $per_row - 1}]]
-        }
-    }
+    set tiles [cut_tiles $keyed $gate_limit]
 
     # Give each tile its own copy, at the centre of its sinks
     set index 0
@@ -157,6 +167,53 @@ clock_tree_synthesis \
     -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER) \
     -repair_clock_nets
 
+# Split the builder's last-level nets into tiles, each with a buffer of its own
+# The builder ends its H-tree at 15 sinks a region and wires each last-level buffer straight to up to 21 cluster buffers, gates and registers over some 800 by 700 um. In run signoff-2 such a net carried 0.58 pF at ss_100C_1v60, gave its registers 2.3 ns of clock slew and its cluster buffers 1.8 ns of delay. Every last-level net of every clock is split alike, so that each branch gains the same one stage.
+set split_master [[ord::get_db] findMaster $::env(CTS_SPLIT_BUFFER)]
+set split_limit $::env(CTS_SPLIT_SINKS)
+set split_nets {}
+foreach net [$block getNets] {
+    if {[string match clknet_*__leaf_* [$net getName]]} {
+        lappend split_nets $net
+    }
+}
+set splits 0
+foreach net $split_nets {
+    set keyed {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend keyed [list $x $y $iterm]
+    }
+    set tiles [cut_tiles $keyed $split_limit]
+
+    # Drive each tile from a buffer at its centre
+    set index 0
+    foreach tile $tiles {
+        set name "[$net getName]_split_$index"
+        set buffer [odb::dbInst_create $block $split_master $name]
+        set tile_net [odb::dbNet_create $block "${name}_net"]
+        $tile_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $tile_net
+        set sum_x 0
+        set sum_y 0
+        foreach item $tile {
+            lassign $item x y iterm
+            $iterm disconnect
+            $iterm connect $tile_net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $buffer setLocation [expr {$sum_x / [llength $tile]}] [expr {$sum_y / [llength $tile]}]
+        $buffer setPlacementStatus PLACED
+        incr index
+        incr splits
+    }
+}
+global_connect
+utl::info FLW 511 "[llength $split_nets] last-level clock nets split by $splits buffers"
+
 # Collect the nets that a clock net reaches
 source $::env(FLOW_SCRIPTS)/clock_nets.tcl
 
@@ -248,49 +305,58 @@ proc latest_clock_arrival {clock} {
     }
     return $latest
 }
-# axi_clk takes clkbuf_2 steps of about 0.25 ns, fine enough for its 0.1 ns balance, and the lanes the clock delay cell, about twice as long, since each step costs a new estimate of the whole design.
-set balances [list axi_clk $::env(CTS_AXI_BALANCE) 1e9 sky130_fd_sc_hd__clkbuf_2]
-foreach lane {0 1 2 3} {
-    lappend balances lane_clk$lane $::env(CTS_LANE_BALANCE) $::env(CTS_LANE_INSERTION_MAX) sky130_fd_sc_hd__clkdlybuf4s50_1
+# Take the first delay buffer off a clock port again
+proc remove_delay_buffer {port_net} {
+    set buffer ""
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set buffer [$iterm getInst]
+        }
+    }
+    set delayed_net [[$buffer findITerm X] getNet]
+    foreach iterm [$delayed_net getITerms] {
+        if {[$iterm getInst] eq $buffer} continue
+        $iterm disconnect
+        $iterm connect $port_net
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $delayed_net
+    estimate_parasitics -placement
 }
-foreach {clock_name balance insertion_max delay_cell} $balances {
+
+# Balance each clock with coarse steps first, then fine ones
+# axi_clk takes clkbuf_2 steps of about 0.25 ns, fine enough for its 0.1 ns balance. A lane takes clock delay cells of about 0.8 ns, and clkbuf_2 steps once the next delay cell would carry its tree past its ceiling, so that it ends within a fine step of the ceiling. Each step costs a new estimate of the whole design.
+set balances [list axi_clk $::env(CTS_AXI_BALANCE) 1e9 {sky130_fd_sc_hd__clkbuf_2}]
+foreach lane {0 1 2 3} {
+    lappend balances lane_clk$lane $::env(CTS_LANE_BALANCE) $::env(CTS_LANE_INSERTION_MAX) {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkbuf_2}
+}
+foreach {clock_name balance insertion_max delay_cells} $balances {
     set port_net [[$block findBTerm $clock_name] getNet]
     set target [expr {[mean_clock_arrival core_clk ss_100C_1v60] - $balance}]
     set added 0
-    while {[mean_clock_arrival $clock_name ss_100C_1v60] < $target} {
-        lassign [[$block findBTerm $clock_name] getFirstPinLocation] found port_x port_y
-        set loads [get_pins -of_objects [get_nets [$port_net getName]] -filter "direction == input"]
-        insert_buffer -buffer_cell $delay_cell -load_pins $loads \
-            -location [list [expr {$port_x / double($dbu)}] [expr {$port_y / double($dbu)}]] \
-            -buffer_name ${clock_name}_delay_$added -net_name ${clock_name}_delay_net_$added
-        incr added
-        estimate_parasitics -placement
-        # Take the last buffer out again if it carries the tree past its insertion ceiling
-        if {[latest_clock_arrival $clock_name] > $insertion_max} {
-            incr added -1
-            set buffer ""
-            foreach iterm [$port_net getITerms] {
-                if {[$iterm isInputSignal]} {
-                    set buffer [$iterm getInst]
-                }
-            }
-            set delayed_net [[$buffer findITerm X] getNet]
-            foreach iterm [$delayed_net getITerms] {
-                if {[$iterm getInst] eq $buffer} continue
-                $iterm disconnect
-                $iterm connect $port_net
-            }
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $delayed_net
+    foreach delay_cell $delay_cells {
+        while {[mean_clock_arrival $clock_name ss_100C_1v60] < $target} {
+            lassign [[$block findBTerm $clock_name] getFirstPinLocation] found port_x port_y
+            set loads [get_pins -of_objects [get_nets [$port_net getName]] -filter "direction == input"]
+            insert_buffer -buffer_cell $delay_cell -load_pins $loads \
+                -location [list [expr {$port_x / double($dbu)}] [expr {$port_y / double($dbu)}]] \
+                -buffer_name ${clock_name}_delay_$added -net_name ${clock_name}_delay_net_$added
+            incr added
             estimate_parasitics -placement
-            utl::info FLW 509 "$clock_name stops below its insertion ceiling of $insertion_max ns"
-            break
-        }
-        if {$added > 40} {
-            utl::error FLW 504 "$clock_name still arrives early after $added delay buffers"
+
+            # Take the step back if it carries the tree past its insertion ceiling
+            if {[latest_clock_arrival $clock_name] > $insertion_max} {
+                remove_delay_buffer $port_net
+                incr added -1
+                utl::info FLW 509 "$clock_name: a further [string map {sky130_fd_sc_hd__ {}} $delay_cell] would pass its insertion ceiling of $insertion_max ns"
+                break
+            }
+            if {$added > 40} {
+                utl::error FLW 504 "$clock_name still arrives early after $added delay buffers"
+            }
         }
     }
-    utl::info FLW 505 "$clock_name: $added delay buffers, mean [format %.3f [mean_clock_arrival $clock_name ss_100C_1v60]] ns against core_clk [format %.3f [mean_clock_arrival core_clk ss_100C_1v60]] ns at ss_100C_1v60"
+    utl::info FLW 505 "$clock_name: $added delay buffers, mean [format %.3f [mean_clock_arrival $clock_name ss_100C_1v60]] ns, latest [format %.3f [latest_clock_arrival $clock_name]] ns, against core_clk's mean [format %.3f [mean_clock_arrival core_clk ss_100C_1v60]] ns at ss_100C_1v60"
 }
 detailed_placement
 estimate_parasitics -placement
