@@ -2,6 +2,7 @@
 
 include flow/settings.mk
 include flow/settings_cts.mk
+include flow/settings_test_hold.mk
 include flow/settings_route.mk
 include flow/settings_repair.mk
 -include flow/settings_eco.mk
@@ -37,8 +38,8 @@ stitch_key := $(call content_key,$(global_place_key),flow/scripts/stitch.tcl)
 place_key := $(call content_key,$(stitch_key),flow/scripts/place.tcl)
 report_key := $(call content_key,$(place_key),flow/scripts/report.tcl flow/scripts/image.py)
 cts_key := $(call content_key,$(place_key),flow/settings_cts.mk flow/scripts/clock_nets.tcl flow/scripts/cts.tcl)
-shift_hold_key := $(call content_key,$(cts_key),constraints/shift.sdc flow/scripts/clock_nets.tcl flow/scripts/test_hold.tcl)
-capture_hold_key := $(call content_key,$(shift_hold_key),constraints/capture.sdc flow/scripts/test_hold.tcl)
+shift_hold_key := $(call content_key,$(cts_key),constraints/shift.sdc flow/settings_test_hold.mk flow/scripts/clock_nets.tcl flow/scripts/test_hold.tcl)
+capture_hold_key := $(call content_key,$(shift_hold_key),constraints/capture.sdc flow/settings_test_hold.mk flow/scripts/test_hold.tcl)
 global_route_key := $(call content_key,$(capture_hold_key),flow/settings_route.mk flow/scripts/routing_layers.tcl flow/scripts/global_route.tcl)
 grt_repair_key := $(call content_key,$(global_route_key),flow/settings_repair.mk flow/scripts/grt_repair.tcl)
 detail_route_key := $(call content_key,$(grt_repair_key),flow/settings_route.mk flow/scripts/detail_route.tcl)
