@@ -17,6 +17,7 @@ export ECO_CAP_MARGIN = 10
 export ECO_SETUP_MARGIN = 0.05
 export ECO_REPAIR_TNS = 100
 
-# Antenna repair after routing
-export ECO_ANTENNA_ROUNDS = 3
+# Antenna repair after routing, in rounds and percent below each ratio
+# Each round routes the whole design again in detail.
+export ECO_ANTENNA_ROUNDS = 1
 export ECO_ANTENNA_MARGIN = 30

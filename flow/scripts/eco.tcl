@@ -215,7 +215,7 @@ foreach inst $changed_cells {
     }
 }
 
-# Put the routed wires back on every other net, and leave the changed nets without wires
+# Put the routed wires back on every other net, and leave the changed nets without wires, for the global router
 set unwired 0
 foreach net [$block getNets] {
     set saved [$net getGlobalWire]
@@ -236,9 +236,10 @@ step_done "Wire restore" $start
 
 # Route the changed nets globally
 # The global router routes only the nets without wires, so every other net keeps its guides and its wires. Its incremental mode is not used, because it loads no routes from a routed database and stopped repair_timing with GRT-0703.
+# Congestion is allowed, since on run signoff-2's database the 3,667 changed nets left 1,233 overflowing edges at 8% usage and the stage stopped (GRT-0116). The detailed router resolves local overflow of so few nets. Fifty rounds against that overflow took ten minutes and removed none of it, so ten are run.
 set start [clock seconds]
 source $::env(FLOW_SCRIPTS)/routing_layers.tcl
-global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt -verbose
+global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt -verbose
 
 # Check that every changed net with two pins or more has guides
 set unguided 0
@@ -253,6 +254,17 @@ if {$unguided > 0} {
     utl::error FLW 712 "$unguided changed nets have no route guides"
 }
 step_done "Global routing of the changed nets" $start
+
+# Take every wire off again, so that the detailed router routes the whole design from the guides
+# With the other nets' wires in place, the detailed router on run signoff-2's database still had 308 violations after 22 iterations of about 7 minutes each, in the spots where the global router had found no capacity left. From guides alone the detailed routing stage reached none in 28 minutes.
+set start [clock seconds]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+step_done "Wire removal" $start
 
 # Route in detail as the detailed routing stage does
 proc route_details {} {
