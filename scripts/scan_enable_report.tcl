@@ -26,6 +26,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 load_parasitics $spef
 
+# Update the timing in full before reading any arrival
+# Reading a pin's arrival straight after read_spef on the final database crashed OpenROAD (signal 11 in Graph::pinVertices). After a full update it read all 10,739 test enables.
+report_worst_slack -max
+
 # Read the arrival at the port's own buffer, which is the port's arrival
 set port_net [[[ord::get_db_block] findBTerm scan_en] getNet]
 set port_loads [get_pins -of_objects [get_nets [$port_net getName]] -filter "direction == input"]
