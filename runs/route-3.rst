@@ -56,3 +56,56 @@ changes costs it routing.
 
 Setup repair then resized 362 cells and added 20 buffers, and hold repair 15
 hold buffers.
+
+Detailed routing
+----------------
+
+Detailed routing, on 9 threads with ten more taken by a second run of the
+ECO stage for its first iterations, has not converged as run ``route-2``'s
+did:
+
+.. list-table:: Router violations after each iteration
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - ``route-3``
+     - 106,895
+     - 74,455
+     - 68,146
+     - 36,007
+     - 25,807
+     - 21,073
+     - 18,634
+     - 17,615
+     - 15,689
+   * - ECO routing of run ``signoff-2``'s layout from guides
+     - 71,095
+     - 40,940
+     - 36,818
+     - 8,666
+     -
+     -
+     -
+     -
+     -
+
+Each iteration took 10 to 15 minutes. Most violations are met1 and met2
+shorts (9,246 and 3,831 at iteration 7), and each iteration used only four of its nine threads on average, as the remaining violations gathered in fewer spots. Cell density gives no cause: no
+50 um bin of either layout holds over 70% cell area, and the densest bins
+differ by under three points. What this layout has and run ``signoff-2``'s
+had not is twice the clock nets, 2,637 against 1,384, from the gate copies
+of five and the split last-level nets, and every clock net is routed from
+met3 up, so each clock pin climbs from met1 to met3. That is the first
+cause to test, at global routing, in the next pass: the clocks' lowest
+layer and the number of clock nets against router violations.
+
+Not run in this pass: the ECO stage, fill, GDS and sign-off on this layout.

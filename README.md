@@ -24,10 +24,14 @@ frozen RTL with unit regions is in `doc/images/placement.png` (run `place-4`).
 The design is **not signed off**. The RTL, the testbench, the reference model
 and the flow from synthesis through clock trees, routing, repair, fill and GDS
 are in place at full size, with the hand-off views and integration notes.
-The second pass (runs `place-4` to `signoff-2`, figures from commit `73b2b74`) fixes the classes that the first
+The second pass (runs `place-4` to `signoff-2`, figures from commit `73b2b74`) fixed the classes that the first
 full pass failed at their causes: a grid cut at the macros, unit regions,
 designed clock trees, a capture mode, repair with scan enable free, repair
-after global routing, and an ECO stage on the routed database. Each figure
+after global routing, and an ECO stage on the routed database. The third pass
+(runs `cts-4`, `route-3` and `eco-1`, from commits `4a2bcce` to `2d131bb`)
+takes the clock slew, the test-mode hold and the slew misses that `signoff-2`
+showed at their causes, but its detailed routing had not converged when this
+state was landed, so the last full sign-off is still `signoff-2`. Each figure
 below names its run, and `runs/table.csv` gives the commit each run was made
 from.
 
@@ -48,12 +52,14 @@ a review or a failing test.
 | Unit regions | every unit in its region | 6 of 6 regions hold all their cells | floorplan rules, `place-4` |
 | Setup at placement, ss_100C_1v60, ideal clocks | core_clk WNS no worse than -0.6 ns | +0.043 ns, TNS 0 | `place-4` |
 | core_clk insertion, ss_100C_1v60 | 3.5 ns | 5.37 ns at best over three trees (missed) | `cts-2` |
-| core_clk skew and insertion, ss / ff | 0.6 ns and 3.5 ns | 1.79 / 0.80 ns and 5.36 / 2.23 ns | `cts-3` |
-| Lane clock insertion, ss / ff | 3.0 ns | at most 2.57 / 0.99 ns | `cts-3` |
-| axi_clk mean insertion against core_clk's, ss / ff | within 0.3 ns | 0.309 / 0.033 ns | `cts-3` |
-| Test-mode hold after repair, placement parasitics | 0 | shift -0.98 ns, capture +0.10 ns, crossings held to 6.0 ns | `cts-3` |
+| core_clk skew and insertion, ss / ff, placement parasitics | 0.6 ns and 3.5 ns | 1.44 / 0.57 ns and 5.38 / 2.16 ns (1.79 ns and 5.36 ns at ss in `cts-3`) | `cts-4` |
+| Lane clock insertion, ss / ff | 3.0 ns | at most 2.92 / 1.12 ns | `cts-4` |
+| axi_clk mean insertion against core_clk's, ss / ff | within 0.3 ns | 0.232 / 0.008 ns | `cts-4` |
+| Register clock pins over 0.2 ns of slew at ss, placement parasitics | none over 150 ps at tt | 425, worst 0.31 ns (4,896 with gate copies of ten) | `cts-4` |
+| Test-mode hold after repair, placement parasitics | 0 | capture +0.04 ns at the crossings before their extra 0.4 ns margin, crossing bound -0.09 ns | `cts-4` |
 | Global-route overflow | 0 | 0 | `route-2` |
-| Setup and hold on global-route parasitics | 0 | -2.01 ns (TNS -237.2 ns) and -0.09 ns before repair, -0.39 ns (TNS -2.85 ns) and +0.09 ns after | `route-2` |
+| Setup and hold on global-route parasitics | 0 | -2.23 ns (TNS -291.0 ns) and -0.07 ns before repair, -0.04 ns (TNS -0.04 ns) and +0.10 ns after, with 1,110 slew misses repaired | `route-3` |
+| Detailed routing | 0 violations | 15,689 after nine iterations, not converged when landed (0 after ten in `route-2`) | `route-3` |
 | Full sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass with lvs, drc and record cleared; antenna, slack, clocks and electrical open | `signoff-2` |
 | LVS and DRC | clean | clean (89,159 m1.2 markers in `signoff-1`) | `signoff-2` |
 | Setup, func, ss_100C_1v60, extracted | 0 | -1.15 ns on 76 endpoints, TNS -17.2 ns (missed) | `signoff-2` |
@@ -68,7 +74,7 @@ a review or a failing test.
 | Shift simulation (12 chains), four-state reset simulation | pass | pass on the final netlist | `signoff-2` |
 | rtl check on the frozen RTL | pass | 7 of 8 items pass, and the eighth only asks to remove the pending row | clock-tree database of `cts-3` |
 | Crossings and structure in func, shift and capture | pass | pass | clock-tree database of `cts-3` |
-| Scan enable settling, placed database | 20 ns | 5.5 ns at ss_100C_1v60 | `place-4` |
+| Scan enable settling, final database, ss / ff | 20 ns | 8.10 / 2.84 ns | `signoff-2` database, report of commit `2d131bb` |
 
 The figures of the first full pass (run `signoff-1`, RTL before the freeze)
 are in `runs/signoff-1.rst`.
@@ -103,24 +109,33 @@ Open, each with a row in `signoff/pending`:
 
 - `core_clk` insertion and skew at the slow corner: three trees were built and
   the best reached 5.37 ns against 3.5 ns (run `cts-2`), because the tree
-  builder's lower levels drive up to 0.57 pF at 0.6 ns to 0.8 ns a stage.
-- Test-mode hold between lane and core registers: with the lane trees under
-  their 2.8 ns ceiling and `core_clk` over 5 ns, hold under the one test clock
-  is repaired only as far as the functional crossing bound allows.
-- The full pass on the frozen RTL (run `signoff-2`, figures in
-  `runs/signoff.csv`) left out the ECO stage and the antenna rounds of
-  detailed routing for time, so its setup, slew and antenna figures are those
-  before any repair on the routed database.
-- Clock-pin slew: the tree builder was given only the root nets, so clock
-  gates drive their registers without a tree below them (2,463 slow pins).
-- The scan enable report crashes in OpenROAD on the final database with the
-  sign-off SPEF, so scan_en settling is measured only on the placed database.
-- The ECO stage (`flow/scripts/eco.tcl`) was developed on the routed database
-  of run `signoff-1`. Its extraction there read what the sign-off read
-  (setup -1.946 ns on 134 endpoints, 3,585 slew and 99 capacitance misses),
-  and its repair, legalization, incremental global routing of 3,544 changed
-  nets and detailed routing ran through. Its antenna rounds, its extraction
-  after repair and its figures after repair have not yet been seen end to end.
+  builder's lower levels drive up to 0.57 pF at 0.6 ns to 0.8 ns a stage. A
+  fourth tree with split last-level nets (run `cts-4`) cut the skew from
+  1.79 ns to 1.44 ns and left the insertion at 5.38 ns.
+- The test clock's port skew (2.50 ns against 1.5 ns in `signoff-2`) follows
+  from that insertion: the lane trees may not pass 3.0 ns, and `core_clk`'s
+  port registers arrive near 4.8 ns at the slow corner.
+- Test-mode hold between lane and core registers: `signoff-2` missed by
+  0.56 ns; run `cts-4` adds delay cells at the head registers, which met
+  capture hold on placement parasitics, not yet signed off.
+- Setup, hold, slew and capacitance on the routed database, from `signoff-2`,
+  which left out the ECO stage. Run `route-3` now repairs slew on global-route
+  parasitics, and the ECO stage routes the whole design again from the guides
+  after its repair (run `eco-1`); neither has reached a sign-off yet.
+- Clock-pin slew: 2,463 slow pins in `signoff-2`, behind gate copies of ten
+  and the builder's long last-level nets. Run `cts-4` takes on both causes,
+  and on placement parasitics 425 clock pins remain over 0.2 ns at the slow
+  corner.
+- Antennas: 462 nets in `signoff-2`, with one round at global routing and none
+  after detailed routing.
+- Detailed routing of the `cts-4` layout (run `route-3`) had 15,689 violations
+  after nine iterations, where `signoff-2`'s layout reached none after ten.
+  The layout has twice the clock nets, each routed from met3 up, which is
+  the first cause to test.
+
+The scan enable report no longer crashes on the final database (it updates
+the timing in full before reading arrivals) and reads 8.10 ns at the slow
+corner on `signoff-2`'s final database, so its row was removed.
 
 ## Using the repository
 
