@@ -14,3 +14,4 @@ route-2,606e150,global routing with repair and detailed routing,-0.390,-2.850,0.
 signoff-2,73b2b74,full sign-off of the frozen RTL without the ECO stage,-1.150,-17.230,-0.015,0,0,,102732
 cts-4,4a2bcce,clock trees with split last-level nets and gate copies of five,0.020,0.000,0.060,,,,
 route-3,3839322,global routing with slew and timing repair (detailed routing not converged),-0.040,-0.040,0.100,0,15689,,
+route-4,91f4ebd,global routing trials along the macro edges (detailed routing not converged),-0.100,-0.150,0.100,0,39093,,

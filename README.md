@@ -30,8 +30,10 @@ designed clock trees, a capture mode, repair with scan enable free, repair
 after global routing, and an ECO stage on the routed database. The third pass
 (runs `cts-4`, `route-3` and `eco-1`, from commits `4a2bcce` to `2d131bb`)
 takes the clock slew, the test-mode hold and the slew misses that `signoff-2`
-showed at their causes, but its detailed routing had not converged when this
-state was landed, so the last full sign-off is still `signoff-2`. Each figure
+showed at their causes, but its detailed routing does not converge, so the
+last full sign-off is still `signoff-2`. Run `route-4` (this state) located
+the stall in the rows along one SRAM edge, where the buffer pool's read
+logic is packed, and four changes at global routing did not clear it. Each figure
 below names its run, and `runs/table.csv` gives the commit each run was made
 from.
 
@@ -59,7 +61,8 @@ a review or a failing test.
 | Test-mode hold after repair, placement parasitics | 0 | capture +0.04 ns at the crossings before their extra 0.4 ns margin, crossing bound -0.09 ns | `cts-4` |
 | Global-route overflow | 0 | 0 | `route-2` |
 | Setup and hold on global-route parasitics | 0 | -2.23 ns (TNS -291.0 ns) and -0.07 ns before repair, -0.04 ns (TNS -0.04 ns) and +0.10 ns after, with 1,110 slew misses repaired | `route-3` |
-| Detailed routing | 0 violations | 15,689 after nine iterations, not converged when landed (0 after ten in `route-2`) | `route-3` |
+| Detailed routing | 0 violations | 15,689 after nine iterations, not converged (0 after ten in `route-2`) | `route-3` |
+| Detailed routing with a 15 um channel along the macro edges | 0 violations | 39,093 after four iterations, against 36,007 without (stopped) | `route-4` trial d |
 | Full sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass with lvs, drc and record cleared; antenna, slack, clocks and electrical open | `signoff-2` |
 | LVS and DRC | clean | clean (89,159 m1.2 markers in `signoff-1`) | `signoff-2` |
 | Setup, func, ss_100C_1v60, extracted | 0 | -1.15 ns on 76 endpoints, TNS -17.2 ns (missed) | `signoff-2` |
@@ -130,8 +133,14 @@ Open, each with a row in `signoff/pending`:
   after detailed routing.
 - Detailed routing of the `cts-4` layout (run `route-3`) had 15,689 violations
   after nine iterations, where `signoff-2`'s layout reached none after ten.
-  The layout has twice the clock nets, each routed from met3 up, which is
-  the first cause to test.
+  Run `route-4` found 61% of the violations within 40 um of a macro's top
+  or bottom edge, most of them in the rows above `u_burst_ram_2`, where the
+  buffer pool's read logic and the burst pages' staging registers sit.
+  Less capacity there at global routing overflowed, padding the cells
+  overflowed, and a 15 um channel along the edges moved the congestion up
+  with the cells. The next changes to test are the placement of the buffer
+  pool's read logic and the two tree changes between `route-2` and
+  `route-3`, one at a time.
 
 The scan enable report no longer crashes on the final database (it updates
 the timing in full before reading arrivals) and reads 8.10 ns at the slow
