@@ -4,9 +4,11 @@ route-4: where detailed routing of the cts-4 layout stalls
 Run ``route-3`` routed the clock trees of run ``cts-4`` with no global-route
 overflow, but its detailed routing stalled (15,689 violations after nine
 iterations), where run ``route-2``'s layout of the same placement reached
-none after ten. This run finds where the violations sit and tries four
-changes at global routing. None of them routes, so the flow is unchanged and
-the last full sign-off is still ``signoff-2``.
+none after ten. This run finds where the violations sit, tries four
+changes at global routing and two trees that each undo one of ``cts-4``'s
+changes. None of them routes, so the flow is unchanged and the last full
+sign-off is still ``signoff-2``. The trials ran from worktrees with their
+settings changed and are not in the committed flow.
 
 Where the violations sit
 ------------------------
@@ -94,19 +96,66 @@ Repair on global-route parasitics took trial d from -1.81 ns (TNS -256.4 ns)
 to -0.10 ns (TNS -0.15 ns), with hold at +0.10 ns; its antenna round at 30%
 took 1,883 nets to 881 with 1,567 jumpers and 2,801 diodes.
 
+Reading of the trials
+---------------------
+
+Trials a and b show the wiring demand in the strip above what the reduced
+capacity allows, and trial d shows that moving the cells by a few rows only
+moves the congestion. The clock trees changed between ``route-2`` and
+``route-3`` (gate copies of five, split last-level nets), so two trees that
+each undo one of the changes were routed to the same point, to see whether
+the tree tips the strip over.
+
+Two trees, each without one of ``cts-4``'s changes
+---------------------------------------------------
+
+Both trees were built from ``place-4``'s database with the flow as it stands
+and one setting changed, then taken through the hold stages, global routing
+and its repair on 7 threads, and detailed routing on 14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Setting
+     - Tree
+     - Global routing
+     - Detailed routing
+   * - e
+     - ``CTS_GATE_MAX_SINKS`` 10, last-level nets cut into tiles of four
+     - 823 gate copies, 60 last-level nets split by 184 buffers
+     - No overflow, 7.570 m of wire, 3,129 diodes; repair -2.11 ns (TNS
+       -212.7 ns) to -0.23 ns (TNS -0.58 ns), hold +0.09 ns
+     - 101,882, 70,627, 67,031 and 33,582 violations after iterations 0
+       to 3
+   * - f
+     - ``CTS_GATE_MAX_SINKS`` 5, ``CTS_SPLIT_SINKS`` 1,000, one buffer for
+       each last-level net
+     - 1,733 gate copies, 76 last-level nets with one buffer each
+     - GRT-0116, 84 overflowing edges after 50 rounds (met3 35, met4 42),
+       all in the strip above ``u_burst_ram_2``
+     - not run
+
+Neither tree restores ``route-2``'s convergence. Trial e, with gate copies
+of ten as in ``route-2``, reached 33,582 violations after iteration 3, near
+``route-3``'s 36,007 and far from the 8,666 at which ``signoff-2``'s layout, routed again from its
+guides in run ``eco-1``, stood after the same iteration, and
+trial f overflowed at global routing in the same strip. The strip is on the
+edge of routability whatever the tree, and small changes tip it either way,
+so the fix belongs to placement: the buffer pool's read logic is packed
+into the 25 um band against the macro edge, and neither capacity at global
+routing nor a local push of the cells gives its wiring room. Trial e's
+routing was stopped after iteration 3.
+
 What this leaves
 ----------------
 
-The strip is a placement problem: the buffer pool's read logic is packed
-into the 25 um band against the macro edge, and neither capacity at global
-routing nor a local push of the cells gives its wiring room. The change to
-make at placement is a wider band, or a region of its own for the read
-logic, judged at global routing and at the router's fourth iteration. Trials a and b show the demand there
-above what the reduced capacity allows, and trial d shows that moving the
-cells by a few rows only moves the congestion. The clock trees changed between
-``route-2`` and ``route-3`` (gate copies of five, split last-level nets), and
-two trees that each undo one of the changes are being routed to the same
-point to see whether the tree tips the strip over; their figures are added
-below when they exist.
+For the next pass: the engines' regions are 299 um tall between their 25 um
+bands, and with the core's taps, which the placer counts inside every
+region, they are filled to about 56% of their area against a target
+density of 0.55. Wider bands would push them over that target, so they need
+a lower target density in the engines, or the buffer pool's read logic needs
+a region of its own along the first SRAM column. Each is to be judged at
+global routing and at the router's fourth iteration.
 
 Not run: the ECO stage, fill, GDS and sign-off on any of these layouts.

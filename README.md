@@ -33,7 +33,8 @@ takes the clock slew, the test-mode hold and the slew misses that `signoff-2`
 showed at their causes, but its detailed routing does not converge, so the
 last full sign-off is still `signoff-2`. Run `route-4` (this state) located
 the stall in the rows along one SRAM edge, where the buffer pool's read
-logic is packed, and four changes at global routing did not clear it. Each figure
+logic is packed, and neither four changes at global routing nor two
+variants of the clock trees cleared it. Each figure
 below names its run, and `runs/table.csv` gives the commit each run was made
 from.
 
@@ -136,11 +137,14 @@ Open, each with a row in `signoff/pending`:
   Run `route-4` found 61% of the violations within 40 um of a macro's top
   or bottom edge, most of them in the rows above `u_burst_ram_2`, where the
   buffer pool's read logic and the burst pages' staging registers sit.
-  Less capacity there at global routing overflowed, padding the cells
-  overflowed, and a 15 um channel along the edges moved the congestion up
-  with the cells. The next changes to test are the placement of the buffer
-  pool's read logic and the two tree changes between `route-2` and
-  `route-3`, one at a time.
+  The engines' regions leave the buffer pool only 25 um bands along the
+  macro edges. Less capacity there at global routing overflowed, padding the
+  cells overflowed, and a 15 um channel along the edges moved the congestion
+  up with the cells. Undoing either tree change of `cts-4` did not help
+  either (33,582 violations after four iterations with gate copies of ten,
+  and overflow at global routing without the tiles). The next change is at
+  placement: wider bands with a lower target density in the engines, or a
+  region of the buffer pool's read logic.
 
 The scan enable report no longer crashes on the final database (it updates
 the timing in full before reading arrivals) and reads 8.10 ns at the slow
