@@ -1,9 +1,5 @@
 # Barwon-BDM repair settings on global-route parasitics
 
-# Slew and capacitance margins in percent of each limit
-export GRT_SLEW_MARGIN = 10
-export GRT_CAP_MARGIN = 10
-
 # Setup margin in ns, share of violating endpoints in percent, and passes
 export GRT_SETUP_MARGIN = 0.05
 export GRT_REPAIR_TNS = 100

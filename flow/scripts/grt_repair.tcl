@@ -15,11 +15,10 @@ report_worst_slack -max
 report_tns
 report_worst_slack -min
 
-# Repair slew, capacitance, setup and hold, rerouting only the nets that change
-# Slew and capacitance are repaired here too, since run signoff-2 reached the routed database with 3,815 slew and 136 capacitance misses and each net changed after detailed routing costs the ECO stage a reroute.
+# Repair setup and hold, rerouting only the nets that change
 # The passes are bounded, because on global-route parasitics the resizer made no progress for 20 minutes at this size when left unbounded. The ECO stage on the routed database repairs the rest on extracted parasitics.
+# Slew and capacitance are left to the ECO stage. Repairing them here resized 1,027 cells and buffered 490 nets of run route-3, and detailed routing then began at 106,895 violations against 74,766 without that repair, and did not converge.
 global_route -start_incremental
-repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns $::env(GRT_REPAIR_TNS) -max_passes $::env(GRT_REPAIR_PASSES)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
