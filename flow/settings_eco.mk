@@ -18,6 +18,6 @@ export ECO_SETUP_MARGIN = 0.05
 export ECO_REPAIR_TNS = 100
 
 # Antenna repair after routing, in rounds and percent below each ratio
-# Each round routes the whole design again in detail.
-export ECO_ANTENNA_ROUNDS = 1
+# Each round routes the whole design again in detail, 35 minutes and more, so no round runs until the stage's own routing is known to converge.
+export ECO_ANTENNA_ROUNDS = 0
 export ECO_ANTENNA_MARGIN = 30

@@ -93,18 +93,9 @@ proc router_violations {report} {
     return $count
 }
 
-# Keep a copy of every routed wire as the net's global wire
-# Extraction rewrites each wire in its own order, and the detailed router then stops on the rewritten wires of nets that it did not touch (DRT-1010, a non-orthogonal wire). The copies are put back before routing.
-set start [clock seconds]
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        [odb::dbWire_create $net 1] append $wire
-    }
-}
-
 # Estimate every net from placement, then annotate the extracted parasitics over the estimates
 # Repair then estimates only the nets that it changes from placement, and every other net keeps its extracted parasitics.
+set start [clock seconds]
 estimate_parasitics -placement
 extract_corners $outputs
 set before [measure before]
@@ -215,31 +206,23 @@ foreach inst $changed_cells {
     }
 }
 
-# Put the routed wires back on every other net, and leave the changed nets without wires, for the global router
-set unwired 0
+utl::info FLW 707 "[dict size $changed_nets] nets changed"
+
+# Take every wire off, so that the whole design is routed again from new guides
+# Run eco-1 and the first run of this stage on the route-5 layout routed only the changed nets globally, around the other nets' guides, and allowed congestion. The 3,382 changed nets then overflowed 1,124 edges in the rows above u_burst_ram_2, and the detailed router still had 38 violations after 60 iterations. The global routing stage routes every net of this layout with no overflow, and its detailed routing converged in 14 iterations, so the stage now routes as those stages do.
 foreach net [$block getNets] {
-    set saved [$net getGlobalWire]
-    if {$saved eq "NULL"} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
-    if {[dict exists $changed_nets [$net getName]]} {
-        incr unwired
-    } else {
-        [odb::dbWire_create $net] append $saved
-    }
-    odb::dbWire_destroy $saved
 }
-utl::info FLW 707 "[dict size $changed_nets] nets changed, $unwired wires removed"
-step_done "Wire restore" $start
+step_done "Wire removal" $start
 
-# Route the changed nets globally
-# The global router routes only the nets without wires, so every other net keeps its guides and its wires. Its incremental mode is not used, because it loads no routes from a routed database and stopped repair_timing with GRT-0703.
-# Congestion is allowed, since on run signoff-2's database the 3,667 changed nets left 1,233 overflowing edges at 8% usage and the stage stopped (GRT-0116). The detailed router resolves local overflow of so few nets. Fifty rounds against that overflow took ten minutes and removed none of it, so ten are run.
+# Route every net globally, with the capacities of the global routing stage
 set start [clock seconds]
 source $::env(FLOW_SCRIPTS)/routing_layers.tcl
-global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt -verbose
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt -verbose
 
 # Check that every changed net with two pins or more has guides
 set unguided 0
@@ -253,18 +236,7 @@ foreach name [dict keys $changed_nets] {
 if {$unguided > 0} {
     utl::error FLW 712 "$unguided changed nets have no route guides"
 }
-step_done "Global routing of the changed nets" $start
-
-# Take every wire off again, so that the detailed router routes the whole design from the guides
-# With the other nets' wires in place, the detailed router on run signoff-2's database still had 308 violations after 22 iterations of about 7 minutes each, in the spots where the global router had found no capacity left. From guides alone the detailed routing stage reached none in 28 minutes.
-set start [clock seconds]
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-step_done "Wire removal" $start
+step_done "Global routing" $start
 
 # Route in detail as the detailed routing stage does
 proc route_details {} {
