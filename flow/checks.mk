@@ -24,7 +24,7 @@ define corner_report
 INPUT_DB=$(TIMING_CHECK_DB) CORNER=$(2) SPEF_FILE=$(3) \
     openroad -exit -no_init -threads $(OWN_CHECKS_THREADS) scripts/$(1).tcl > $(OWN_CHECKS_DIR)/$(1)_$(2).txt 2>&1; \
     status=$$?; \
-    grep -E "^(PASS|FAIL|CLOCK REPORT|GRAY REPORT|SCAN ENABLE REPORT)" $(OWN_CHECKS_DIR)/$(1)_$(2).txt; \
+    grep -E "^(PASS|FAIL|CLOCK REPORT|GRAY REPORT|SCAN ENABLE REPORT|PATH EXCERPT)" $(OWN_CHECKS_DIR)/$(1)_$(2).txt; \
     if [ $$status -ne 0 ]; then echo "$(1) at $(2) failed with status $$status, log in $(OWN_CHECKS_DIR)/$(1)_$(2).txt"; fi; \
     [ $$status -eq 0 ]
 endef
@@ -112,3 +112,10 @@ own-checks-test:
 	    failed=$$((4 - passed)); \
 	    echo "own-checks-test: $$passed passed, $$failed failed"; \
 	    [ $$failed -eq 0 ]
+
+# Write the worst-path excerpt at the slow corner, with every SRAM's worst read path
+.PHONY: path-excerpt
+path-excerpt:
+	@mkdir -p $(OWN_CHECKS_DIR)
+	@echo "Path excerpt on $(TIMING_CHECK_DB)"
+	@$(call corner_report,path_excerpt,ss_100C_1v60,$(SLOW_SPEF))

@@ -15,3 +15,6 @@ signoff-2,73b2b74,full sign-off of the frozen RTL without the ECO stage,-1.150,-
 cts-4,4a2bcce,clock trees with split last-level nets and gate copies of five,0.020,0.000,0.060,,,,
 route-3,3839322,global routing with slew and timing repair (detailed routing not converged),-0.040,-0.040,0.100,0,15689,,
 route-4,91f4ebd,global routing trials along the macro edges (detailed routing not converged),-0.100,-0.150,0.100,0,39093,,
+route-5,f066a5f,global routing repair of setup and hold without slew repair and detailed routing,-0.030,-0.060,0.100,0,0,,
+eco-2,bedd617,ECO stage on the route-5 layout (global routing of the repaired netlist overflowed 108 edges; not finished),-1.484,-89.800,0.051,108,,,
+signoff-3,bedd617,full sign-off without the ECO stage,-1.484,-89.800,-0.281,0,0,,

@@ -17,17 +17,8 @@
 # Check the inputs and define the result procedure
 source [file join [file dirname [info script]] corner_inputs.tcl]
 
-# Load one corner with propagated clocks
-# A session holds one corner only, because OpenSTA mixes the delays of several loaded corners in these arrivals.
-puts "Reading $::env(INPUT_DB) at $corner"
-read_liberty $cell_lib
-read_liberty $::env(SRAM_LIB)
-read_db $::env(INPUT_DB)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-
-# Set the wire parasitics
-load_parasitics $spef
+# Load one corner with propagated clocks and its parasitics
+load_corner
 
 # Skew and insertion limits in ns, none of its own for axi_clk
 set limits {

@@ -44,3 +44,16 @@ proc load_parasitics {spef} {
         estimate_parasitics -placement
     }
 }
+
+# Load the design at the corner with propagated clocks, and its parasitics
+# A session holds one corner only, because OpenSTA mixes the delays of several loaded corners in these arrivals.
+proc load_corner {} {
+    global cell_lib spef corner
+    puts "Reading $::env(INPUT_DB) at $corner"
+    read_liberty $cell_lib
+    read_liberty $::env(SRAM_LIB)
+    read_db $::env(INPUT_DB)
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+    load_parasitics $spef
+}

@@ -38,7 +38,13 @@ own_checks() {
 mkdir -p build
 
 # Layout to GDS
+# Stop when the flow fails, since the checks would otherwise judge the layout of an earlier run.
 step flow make gds FLOW_THREADS="$THREADS"
+if [ "$failed" -ne 0 ]; then
+    echo "failed steps:$failures"
+    echo "signoff: $passed passed, $failed failed"
+    exit 1
+fi
 
 # Own checks in the background, every check of the sign-off command in the foreground
 own_checks > build/own_checks.log 2>&1 &
@@ -51,6 +57,7 @@ fast_spef=$(ls $OUT/parasitics/ff_n40C_1v95*.spef 2>/dev/null | head -1)
 step clock-report make clock-report TIMING_CHECK_DB=build/barwon_bdm/final.odb SLOW_SPEF="$slow_spef" FAST_SPEF="$fast_spef"
 step gray-report make gray-report TIMING_CHECK_DB=build/barwon_bdm/final.odb SLOW_SPEF="$slow_spef" FAST_SPEF="$fast_spef"
 step scan-enable-report make scan-enable-report TIMING_CHECK_DB=build/barwon_bdm/final.odb SLOW_SPEF="$slow_spef" FAST_SPEF="$fast_spef"
+step path-excerpt make path-excerpt TIMING_CHECK_DB=build/barwon_bdm/final.odb SLOW_SPEF="$slow_spef"
 
 # Count the background checks
 echo "=== step own-checks: see build/own_checks.log"
