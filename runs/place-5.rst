@@ -3,7 +3,7 @@ place-5: placement trials for the buffer pool's read logic
 
 Runs ``route-5`` and ``eco-2`` showed that the rows above ``u_burst_ram_2``
 cannot take the slew repair that the buffer pool's nets need. This run looks
-at what sits there and tries two placement changes from the frozen RTL's
+at what sits there and tries three placement changes from the frozen RTL's
 synthesis, each in a worktree and build folder of its own. Neither is in the
 committed flow.
 
@@ -105,6 +105,60 @@ pool's nets between the two channels now crowd through that gap's mouth.
 The next trial has to move the read logic itself, so that fewer of its nets
 cross between the channels.
 
-Not run: clock trees and routing beyond trial b's global routing, and any
-trial that places the staging registers at their macros' pins, moves the
-read mux out of the strip or keeps the six write staging registers apart.
+Trial c: staging registers at the macro pins
+--------------------------------------------
+
+A third trial placed every register that one SRAM pin alone loads or drives
+(426 of them: the pages' read staging registers on ``dout1``, the read
+address registers, and the symbol buffers' write registers) beside its pin
+before global placement, held them there for global placement and released
+them to the flow's legalization. The write-data and write-address register
+that all six pages share was left free. Everything else was the flow of
+commit ``84b8c90``, on 8 threads, with slew repair put back into the repair
+after global routing as a test of room, a stage that the trial did not reach.
+
+.. list-table:: Cell area after placement, 29 um strips
+   :header-rows: 1
+
+   * - Strip
+     - ``place-4``
+     - Trial c
+   * - Above ``u_burst_ram_2``
+     - 49.4% (buffer pool 36.4%)
+     - 46.3% (31.3%)
+   * - Below ``u_burst_ram_2``
+     - 32.2% (29.8%)
+     - 33.6% (31.5%)
+   * - Above ``u_burst_ram_3``
+     - 36.9% (25.7%)
+     - 24.7% (14.3%)
+   * - Below ``u_burst_ram_4``
+     - 3.4% (1.6%)
+     - 8.4% (6.6%)
+
+Page 4's and page 5's staging registers moved to their own macros' edge, and
+repair after placement buffered less (buffer pool 49,814 um2 against 54,356
+um2), with setup at +0.03 ns on placement parasitics. The clock trees and
+both hold stages ran as in ``cts-4``. Global routing then stopped with
+GRT-0116 after 50 rounds, 51 overflowing edges (met3 29, met4 20, met2 1,
+met5 1), in the gcell at x = 959 um, y = 1,242 um, at the west end of
+``u_burst_ram_2``'s top edge, on a buffer pool net. ``place-4``'s layout
+routed there with no overflow before repair, so trial c is worse at global
+routing although its cells are sparser.
+
+Reading
+-------
+
+None of the three trials clears the rows above ``u_burst_ram_2``. Spreading
+the cells, whether by a wider band (b) or by taking page 4's and 5's
+registers away (c), did not lower the wiring demand there: the nets that
+meet at the west end of the middle row are the read mux's inputs from six
+pages, its outputs to the estimator and to both engines, and the shared
+write register's 41 nets to all six macros. The next change has to cut
+those nets' crossings between the two channels, by where the read mux and
+the shared write register sit, by keeping the six write registers apart, or
+by the macro arrangement.
+
+Not run: clock trees and routing after trial b's global routing, repair
+after trial c's global routing, and any trial that moves the read mux or the
+shared write register, or keeps the six write registers apart.

@@ -18,3 +18,4 @@ route-4,91f4ebd,global routing trials along the macro edges (detailed routing no
 route-5,f066a5f,global routing repair of setup and hold without slew repair and detailed routing,-0.030,-0.060,0.100,0,0,,
 eco-2,bedd617,ECO stage on the route-5 layout (global routing of the repaired netlist overflowed 108 edges; not finished),-1.484,-89.800,0.051,108,,,
 signoff-3,bedd617,full sign-off without the ECO stage,-1.484,-89.800,-0.281,0,0,,
+place-5,84b8c90,placement trials for the buffer pool's read logic (trial c: staging registers at the SRAM pins; global routing overflowed before repair),0.030,0.000,,51,,,

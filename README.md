@@ -122,7 +122,10 @@ Open, each with a row in `signoff/pending`, figures from `signoff-3`:
   overflowed global routing there (run `eco-2`). Synthesis also merged the
   six pages' write-data and write-address staging registers into one
   register that drives all six macros, so those 41 nets span the whole macro
-  array. A placement trial with 40 um bands is recorded in `runs/place-5.rst`.
+  array. Three placement trials, a channel west of the macros, 40 um bands and
+  the staging registers placed at their macro pins, are recorded in
+  `runs/place-5.rst`. None clears the rows, and the last two overflow at
+  global routing.
 - Setup, slew and capacitance on the routed database: func setup -1.48 ns at
   the slow corner, worst inside the buffer pool's read mux (the SRAM read
   paths keep 1.74 ns or more, `runs/excerpts/signoff-3-worst-paths.txt`), and 3,511 slew and
