@@ -115,9 +115,11 @@ Macro grid
 
 Four macros in a row need more than the core's width, so the macros stand in a
 grid of three columns and three rows in the east part of the core. The columns
-are one macro wide with gaps of 60 um between them and 20 um to the east edge of
-the core, so the grid is 2,189.3 um wide. The rest of the width, W less
-2,189.3 um, is the west strip (922 um at the first synthesis).
+are one macro wide with gaps of 80 um between them and 20 um to the east edge of
+the core, so the grid is 2,229.3 um wide. The rest of the width, W less
+2,229.3 um, is the west strip (865 um at the frozen RTL). The gaps were 60 um
+until run ``place-6``, whose global routing overflowed at the mouth of the
+first gap in row 1 with 60 um and routed with 80 um.
 
 The rows are one macro tall. A port 0 channel of 50 um lies between the south
 row and the south edge and another between the north row and the north edge.
@@ -190,9 +192,9 @@ from the frequency stage to the estimator's CORDIC through five repeaters.
    * - ``estimator``
      - ``u_estimator``
      - Against the first macro column, between the two channel mouths
-     - 500 x 1,000
+     - 460 x 1,000
    * - ``engine_0``
-     - ``g_engine[0].u_correction_engine``
+     - ``g_engine[0].u_correction_engine`` and the buffer pool's read muxes
      - Channel 1, leaving a 25 um band along each macro edge
      - 2,187 x 299
    * - ``engine_1``
@@ -208,7 +210,17 @@ from the frequency stage to the estimator's CORDIC through five repeaters.
      - The south-west corner, over the AXI pins
      - 800 x 400
 
-The buffer pool, the reset controller and the glue have no fence. The bands
+The buffer pool's read muxes, the logic between the pages' staged data and
+the four clients' read data registers (1,798 cells, 7,755 um2), share engine
+0's fence. Four of the six pages put their data out into channel 1, so there
+only pages 4 and 5 and engine 1's result cross between the channels. Placed
+freely, the muxes packed the rows above ``u_burst_ram_2`` at the mouth of
+channel 2, where every page's data met, and no repair after routing fitted
+there (runs ``route-5``, ``eco-2`` and ``place-5``). The floorplan script
+finds them by tracing back from the read data registers to the first
+registers.
+
+The rest of the buffer pool, the reset controller and the glue have no fence. The bands
 along the macro edges are left to the buffer pool, so that its read staging
 flops stand within 100 um of the ``dout`` pins, as the SRAM read budget needs.
 The four lanes share one fence with the aligner and capture, because the placer
@@ -286,8 +298,10 @@ nets are buffered along the gap, and each gap's routing budget counts them.
 A gap between two macros of one row therefore carries eight port 1 pins of its
 west neighbour and ten port 0 pins of its east neighbour. The gap west of
 column 2 in rows 0 and 2 also carries the symbol macro's write bus (38 nets).
-That is at most 56 nets against about 180 vertical tracks on met2 and met4 in
-60 um, after the power straps. Column 2's port 1 side pins use the 20 um
+That is at most 56 nets against about 240 vertical tracks on met2 and met4 in
+80 um, after the power straps. The first gap of row 1 also carries the
+``core_clk`` trunk and the buffer pool's nets between the two channels (see
+Unit regions). Column 2's port 1 side pins use the 20 um
 margin at the east edge.
 
 The macro's Liberty sets a 0.04 ns limit on the slew of every ``addr0``,

@@ -13,7 +13,7 @@ export CORE_ASPECT_RATIO = 1.5
 # Leave 9 um between die and core
 # With 10 um the die of the frozen RTL measured 6,451,300 um2, over the outline goal of 6,450,000 um2.
 export CORE_MARGIN = 9
-export MACRO_COLUMN_GAP = 60
+export MACRO_COLUMN_GAP = 80
 export MACRO_EAST_MARGIN = 20
 export MACRO_PORT_CHANNEL = 50
 
@@ -22,7 +22,7 @@ export MACRO_PORT_CHANNEL = 50
 export STAGING_BAND = 25
 export LANE_PIN_SPAN = 1000
 export LANE_REGION_DEPTH = 340
-export ESTIMATOR_REGION_WIDTH = 500
+export ESTIMATOR_REGION_WIDTH = 460
 export ESTIMATOR_REGION_HEIGHT = 1000
 export CONTROL_REGION_WIDTH = 800
 export CONTROL_REGION_HEIGHT = 400

@@ -111,8 +111,8 @@ foreach left $srams {
                 set covered 1
             }
         }
-        result "gap east of [$left getName]" [expr {abs([microns $gap] - 60.0) < 0.5 && $covered}] \
-            "[format %.2f [microns $gap]] um wide, planned 60, soft blockage [expr {$covered ? "present" : "missing"}]"
+        result "gap east of [$left getName]" [expr {abs([microns $gap] - 80.0) < 0.5 && $covered}] \
+            "[format %.2f [microns $gap]] um wide, planned 80, soft blockage [expr {$covered ? "present" : "missing"}]"
     }
 }
 result "column gaps" [expr {$gaps >= 5}] "$gaps gaps between SRAMs in a row"

@@ -103,7 +103,7 @@ utl::info FLW 507 "$copies clock gate copies added"
 
 # Buffer the enables that now reach many gate copies, and legalize
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 20
 detailed_placement
 estimate_parasitics -placement
 
@@ -379,7 +379,7 @@ report_worst_slack -min
 # Both are held by case analysis in the functional constraints, which would leave the clock gate copies' test enables and the scan enable tree unrepaired.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 detailed_placement

@@ -4,7 +4,7 @@ source $::env(FLOW_SCRIPTS)/load.tcl
 
 # Stop early if a setting is missing
 foreach setting {ECO_SLOW_RULES ECO_FAST_RULES ECO_CUT_RESISTANCE ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_REPAIR_TNS
-        ECO_ANTENNA_ROUNDS ECO_ANTENNA_MARGIN HOLD_SLACK_MARGIN DETAILED_ROUTE_END_ITERATION} {
+        ECO_ANTENNA_ROUNDS ECO_ANTENNA_MARGIN GRT_ANTENNA_ITERATIONS GRT_ANTENNA_MARGIN HOLD_SLACK_MARGIN DETAILED_ROUTE_END_ITERATION} {
     if {![info exists ::env($setting)]} {
         utl::error FLW 710 "$setting is not set, see flow/settings_eco.mk"
     }
@@ -237,6 +237,13 @@ if {$unguided > 0} {
     utl::error FLW 712 "$unguided changed nets have no route guides"
 }
 step_done "Global routing" $start
+
+# Repair antennas on the new global routes, as the global routing stage does
+# The diodes of the earlier stages stay in the netlist, but the new routes differ from the old, so without this round detailed routing inherits every antenna that the new routes make.
+set start [clock seconds]
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations $::env(GRT_ANTENNA_ITERATIONS) -ratio_margin $::env(GRT_ANTENNA_MARGIN)
+check_placement -verbose
+step_done "Antenna repair on global routes" $start
 
 # Route in detail as the detailed routing stage does
 proc route_details {} {

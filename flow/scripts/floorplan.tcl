@@ -226,6 +226,60 @@ add_region engine_0 [list {g_engine\[0\].u_correction_engine/}] \
 add_region engine_1 [list {g_engine\[1\].u_correction_engine/}] \
     [list $column_x(0) [expr {$row_y(1) + $macro_height + $band}] $channel_right [expr {$row_y(2) - $band}]]
 
+# Fence the buffer pool's read muxes with engine 0, in the channel that four of the six pages read into
+# Placed freely, the muxes packed the rows above u_burst_ram_2, where the pages' data crossed from the first channel to the second (run place-5). In the first channel only pages 4 and 5 and engine 1's result cross.
+proc read_mux_cells {} {
+    set block [ord::get_db_block]
+    set found [dict create]
+    set queue {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^u_buffer_pool/(timing_read_data|frequency_read_data|engine_read_data)\\\[} [$inst getName]]} {
+            lappend queue $inst
+        }
+    }
+    while {[llength $queue] > 0} {
+        set inst [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} {
+                    continue
+                }
+                set source [$driver getInst]
+                set name [$source getName]
+                if {[dict exists $found $name] || [string first u_buffer_pool/ $name] != 0} {
+                    continue
+                }
+                if {[[$source getMaster] isSequential] || [[$source getMaster] isBlock]} {
+                    continue
+                }
+                dict set found $name $source
+                lappend queue $source
+            }
+        }
+    }
+    return [dict values $found]
+}
+set read_mux [read_mux_cells]
+set engine_0_group [$block findGroup engine_0]
+set read_mux_area 0.0
+foreach inst $read_mux {
+    $engine_0_group addInst $inst
+    set master [$inst getMaster]
+    set read_mux_area [expr {$read_mux_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+}
+if {[llength $read_mux] == 0} {
+    utl::error FLW 107 "The buffer pool has no read mux cells"
+}
+utl::info FLW 108 "Read mux: [llength $read_mux] cells, [format %.0f $read_mux_area] um2 with engine 0"
+
 # Fence soft_out in the ninth slot, beside the east pins
 if {[llength $srams] == 8} {
     add_region soft_out {u_soft_out/} [list [expr {$column_x(2) + 10.0}] [expr {$row_y(1) + 10.0}] $channel_right [expr {$row_y(1) + $macro_height - 10.0}]]

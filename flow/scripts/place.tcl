@@ -15,10 +15,11 @@ foreach region [$block getRegions] {
 
 # Repair slew, capacitance and fanout at both corners and in both modes
 # Scan enable and test mode are released for this step, so that their nets are buffered for shift, and held again for timing repair.
-# A margin of 10% leaves room for the resizing that setup repair does next.
+# Repair to 30% below the slew limit and 20% below capacitance, since placement estimates run low at the slow corner.
+# On the routed database of run route-5, 22 pins broke the slew limit on placement estimates against 3,511 on extracted parasitics, and driver slews rose by 7% to 10% at the median and 30% at the tenth percentile from the top.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
