@@ -169,8 +169,8 @@ fix or the miss.
    * - T9
      - The nets between the two channels cross the column gaps and were not in the gaps' routing budget.
      - Minor
-     - They fit in the gaps' tracks by the reader's count, and global routing shows it.
-     - Run ``place-4``, global-route overflow 0
+     - The buffer pool's read muxes now stand in channel 1 with engine 0, so that only pages 4 and 5 and engine 1's result cross, mostly through the first gap of row 1. With 60 um gaps that gap's mouth overflowed (run ``place-6``, trials b and c), so the gaps are 80 um.
+     - Run ``place-6``, global-route overflow 0, and run ``route-6``
    * - T10
      - With three engines the plan has no floorplan: the ninth slot takes the third symbol macro and no channel is left for the third engine.
      - Minor
