@@ -106,7 +106,7 @@ fixed and one is open.
      - After a scan load, capture runs with one test clock on all six clock pins. The lane and core trees differ in insertion delay, so a capture path from a lane flop into the core, whose hold is cut in ``func`` and which ``shift`` does not use, can race and capture the wrong value.
      - Serious
      - A third timing mode, ``capture``, times these paths under the one test clock. The flow repairs hold in ``shift`` and then in ``capture`` after the clock tree, and the lane trees are delayed towards ``core_clk``'s insertion below their own ceiling.
-     - The sign-off's ``capture`` mode and the Gray-bus report on the final database (runs ``signoff-2`` and ``signoff-3``)
+     - The sign-off's ``capture`` mode and the Gray-bus report on the final database (runs ``signoff-2``, ``signoff-3`` and ``signoff-4``)
 
 Third review
 ------------
@@ -134,8 +134,8 @@ fix or the miss.
    * - T2
      - A clock gate copy of 24 registers drives them itself. Their clock pins alone load ``sdlclkp_4`` with 0.043 pF, and with the wire of its tile its output slew reaches 0.19 ns to 0.32 ns at tt_025C_1v80, over the clock slew limit of 150 ps.
      - Serious
-     - Gate copies took at most ten registers each in run ``signoff-2``, which left 2,388 register clock pins over 150 ps at tt_025C_1v80. They now take at most five, and run ``signoff-3`` left 167 clock pins over 150 ps, worst 0.36 ns.
-     - Runs ``signoff-2``, ``cts-4`` and ``signoff-3``, the sign-off's clock slew check
+     - Gate copies took at most ten registers each in run ``signoff-2``, which left 2,388 register clock pins over 150 ps at tt_025C_1v80. They now take at most five, and run ``signoff-3`` left 167 clock pins over 150 ps, worst 0.36 ns. On the layout of run ``place-6``, run ``signoff-4`` left 252, worst 0.23 ns.
+     - Runs ``signoff-2``, ``cts-4``, ``signoff-3`` and ``signoff-4``, the sign-off's clock slew check
    * - T3
      - The lane trees are pushed towards ``core_clk``'s mean and held below a ceiling of 2.8 ns at the same time. With ``core_clk`` above 3.1 ns the two rules cannot both hold, and the plan did not say which wins.
      - Moderate
@@ -144,13 +144,13 @@ fix or the miss.
    * - T4
      - Under the one test clock every lane-to-core path needs 0.25 ns to 0.8 ns of hold repair at ss_100C_1v60. The repair lands on the Gray write-pointer buses, where one bit delayed and another not can spread a bus over 1.0 ns.
      - Serious
-     - Hold is repaired in ``shift`` and ``capture`` in stages of their own, with every path between lane and core registers held to the functional 6.0 ns bound, so that the repair delays a crossing, a Gray bus included, only as far as that bound allows. A first run without the bound put 2.5 ns of hold buffers on the buffer words into the head registers, 8.1 ns against 5.6 ns. With the bound about 1 ns of test-mode hold stayed open (run ``signoff-2``), since ``core_clk``'s insertion is over 5 ns and the lane trees stay under 3.0 ns. The head registers now get two delay cells at their data pins, which serve all eight words of their mux at once, and the core registers that lane registers reach are repaired with 0.4 ns more margin. The Gray-bus report on the final database at both corners shows the buses' spread. With the delay cells, run ``signoff-3`` left 0.21 ns of test-mode hold open at ss_100C_1v60, and the widest bus spread was 0.81 ns.
-     - Runs ``signoff-2`` and ``signoff-3``, the ``shift`` and ``capture`` hold checks and the Gray-bus report
+     - Hold is repaired in ``shift`` and ``capture`` in stages of their own, with every path between lane and core registers held to the functional 6.0 ns bound, so that the repair delays a crossing, a Gray bus included, only as far as that bound allows. A first run without the bound put 2.5 ns of hold buffers on the buffer words into the head registers, 8.1 ns against 5.6 ns. With the bound about 1 ns of test-mode hold stayed open (run ``signoff-2``), since ``core_clk``'s insertion is over 5 ns and the lane trees stay under 3.0 ns. The head registers now get two delay cells at their data pins, which serve all eight words of their mux at once, and the core registers that lane registers reach are repaired with 0.4 ns more margin. The Gray-bus report on the final database at both corners shows the buses' spread. With the delay cells, run ``signoff-3`` left 0.21 ns of test-mode hold open at ss_100C_1v60, and the widest bus spread was 0.81 ns. Run ``signoff-4`` left 0.03 ns open at ff_n40C_1v95 on one path, with hold met at the other corners and a widest spread of 0.82 ns.
+     - Runs ``signoff-2``, ``signoff-3`` and ``signoff-4``, the ``shift`` and ``capture`` hold checks and the Gray-bus report
    * - T5
      - ``scan_en`` is held by case analysis in all three modes, so no mode times its settling within 40% of the test period.
      - Moderate
      - A project script times ``scan_en`` alone under the test clock and holds its latest arrival at any test enable to 20 ns. It is seen to fail on a clock gate whose test enable is open.
-     - ``make scan-enable-report``, runs ``signoff-2`` and ``signoff-3`` (10.32 ns at ss_100C_1v60)
+     - ``make scan-enable-report``, runs ``signoff-2``, ``signoff-3`` and ``signoff-4`` (9.40 ns at ss_100C_1v60)
    * - T6
      - The ``soft_ready`` budget counted about 70 loads and one mux level, and charged a port register only half the skew target away from the mean arrival. Recounted, 0.04 ns to 1.06 ns remain.
      - Moderate

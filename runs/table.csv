@@ -19,3 +19,7 @@ route-5,f066a5f,global routing repair of setup and hold without slew repair and 
 eco-2,bedd617,ECO stage on the route-5 layout (global routing of the repaired netlist overflowed 108 edges; not finished),-1.484,-89.800,0.051,108,,,
 signoff-3,bedd617,full sign-off without the ECO stage,-1.484,-89.800,-0.281,0,0,,
 place-5,84b8c90,placement trials for the buffer pool's read logic (trial c: staging registers at the SRAM pins; global routing overflowed before repair),0.030,0.000,,51,,,
+place-6,14aa004,read muxes with engine 0 and 80 um column gaps; placement to global routing with repair (trials without the wider gaps overflowed),0.010,0.000,0.100,0,,,
+route-6,14aa004,detailed routing of the place-6 layout,0.010,0.000,0.100,0,0,,
+eco-3,14aa004,ECO stage on the route-6 layout (routes to the end),-0.183,-2.970,0.024,0,0,,
+signoff-4,402a6fb,full sign-off with the ECO stage,-0.183,-2.968,-0.031,0,0,884973,102724
