@@ -9,8 +9,9 @@ export ECO_FAST_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky
 export ECO_CUT_RESISTANCE = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
 
 # Repair of slew and capacitance, in percent of each limit
-export ECO_SLEW_MARGIN = 10
-export ECO_CAP_MARGIN = 10
+# The stage routes every net again after its repair, and estimates the nets that it changes from placement. Extracted slew ran up to 1.36 times the placement estimate at the 90th percentile (run place-6), and a margin of 10% left 530 misses (run signoff-4), so the margins are those of the stages before routing.
+export ECO_SLEW_MARGIN = 30
+export ECO_CAP_MARGIN = 20
 
 # Repair of setup, in ns, and the share of violating endpoints worked on, in percent
 # New and changed nets carry placement estimates until they are routed and extracted, so setup is repaired with some margin.
@@ -18,6 +19,13 @@ export ECO_SETUP_MARGIN = 0.05
 export ECO_REPAIR_TNS = 100
 
 # Antenna repair after routing, in rounds and percent below each ratio
-# Each round routes the whole design again in detail, 35 minutes and more, so no round runs until the stage's own routing is known to converge.
+# A round runs the detailed router over the whole design again. One round on the stage's own routing inserted 2,571 diodes on 363 nets, and its detailed routing still had 714 violations after 11 iterations and 55 minutes (run eco-4), so no round runs here.
 export ECO_ANTENNA_ROUNDS = 0
 export ECO_ANTENNA_MARGIN = 30
+
+# Buffer chains at failing setup endpoints, rebuilt as trees
+# A chain counts from this many buffers. A chain whose net drives more loads than the limit is left alone, since a tree for the whole reset or scan enable net is the clock tree stage's work. Each tree buffer drives at most the fanout given.
+export ECO_CHAIN_MIN_BUFFERS = 5
+export ECO_CHAIN_MAX_LOADS = 1000
+export ECO_CHAIN_FANOUT = 12
+export ECO_CHAIN_BUFFER = sky130_fd_sc_hd__buf_8

@@ -4,7 +4,8 @@ source $::env(FLOW_SCRIPTS)/load.tcl
 
 # Stop early if a setting is missing
 foreach setting {ECO_SLOW_RULES ECO_FAST_RULES ECO_CUT_RESISTANCE ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_REPAIR_TNS
-        ECO_ANTENNA_ROUNDS ECO_ANTENNA_MARGIN GRT_ANTENNA_ITERATIONS GRT_ANTENNA_MARGIN HOLD_SLACK_MARGIN DETAILED_ROUTE_END_ITERATION} {
+        ECO_ANTENNA_ROUNDS ECO_ANTENNA_MARGIN ECO_CHAIN_MIN_BUFFERS ECO_CHAIN_MAX_LOADS ECO_CHAIN_FANOUT ECO_CHAIN_BUFFER
+        GRT_ANTENNA_ITERATIONS GRT_ANTENNA_MARGIN HOLD_SLACK_MARGIN DETAILED_ROUTE_END_ITERATION} {
     if {![info exists ::env($setting)]} {
         utl::error FLW 710 "$setting is not set, see flow/settings_eco.mk"
     }
@@ -126,6 +127,127 @@ foreach inst [$block getInsts] {
 }
 set pins_before [net_pins $block]
 step_done "Netlist record" $start
+
+# Rebuild the buffer chains at failing setup endpoints as trees
+# Slew repair after the clock tree strings the enable of a clock gate's copies through one buffer after another, eighteen deep in engine 0 (run signoff-4), and setup repair mends a path one net at a time, so it cannot shorten such a chain. Each chain's buffers are removed, and its loads get a tree of buffers clustered by location.
+set start [clock seconds]
+
+# Split a list of {x y item} into groups of at most limit, halving along the wider side
+proc bisect {keyed limit} {
+    if {[llength $keyed] <= $limit} {
+        return [list $keyed]
+    }
+    set xs [lsort -real [lmap item $keyed {lindex $item 0}]]
+    set ys [lsort -real [lmap item $keyed {lindex $item 1}]]
+    set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 0 : 1}]
+    set sorted [lsort -real -index $axis $keyed]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit] [bisect [lrange $sorted $half end] $limit]]
+}
+
+# Find the chains of buffers that end at failing setup endpoints
+# Walk back from each endpoint through the buffers that drive it, up to the first driver that is not a buffer.
+proc is_buffer {inst} {
+    return [regexp {^sky130_fd_sc_hd__(clk)?buf_[0-9]+$} [[$inst getMaster] getName]]
+}
+set chains [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+    set net [[sta::sta_to_db_pin [get_property $path_end endpoint]] getNet]
+    set length 0
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} break
+        incr length
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$net ne "NULL" && $length >= $::env(ECO_CHAIN_MIN_BUFFERS)} {
+        dict set chains [$net getName] $length
+    }
+}
+utl::info FLW 713 "[dict size $chains] buffer chains of $::env(ECO_CHAIN_MIN_BUFFERS) buffers or more end at failing setup endpoints"
+
+# Take each chain's buffers off and give its loads a tree
+set tree_buffers 0
+set dbu [$block getDbUnitsPerMicron]
+dict for {root_name length} $chains {
+    # Collect every buffer that the chain's nets drive, the side branches of the chain included
+    set chain_buffers [dict create]
+    set root [$block findNet $root_name]
+    set driver [$root getFirstOutput]
+    set driver_inst [[$driver getInst] getName]
+    set driver_pin [[$driver getMTerm] getName]
+    set nets [list $root]
+    set loads 0
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            if {![is_buffer $inst]} {
+                incr loads
+                continue
+            }
+            if {[dict exists $chain_buffers [$inst getName]]} continue
+            dict set chain_buffers [$inst getName] 1
+            lappend nets [[$inst findITerm X] getNet]
+        }
+    }
+    if {$loads > $::env(ECO_CHAIN_MAX_LOADS)} {
+        utl::warn FLW 717 "$root_name: $loads loads behind [dict size $chain_buffers] buffers, more than $::env(ECO_CHAIN_MAX_LOADS), left as it is"
+        continue
+    }
+
+    # Name every buffer to remove_buffers, since an empty or unmatched list removes every buffer in the design
+    set names [dict keys $chain_buffers]
+    if {[llength $names] == 0 || [llength [get_cells -quiet $names]] != [llength $names]} {
+        utl::error FLW 716 "$root_name: chain buffers not found"
+    }
+    remove_buffers {*}$names
+
+    # Find the driver's net again, since remove_buffers may keep a buffer's output net in place of its input net
+    set root [[[$block findInst $driver_inst] findITerm $driver_pin] getNet]
+    set root_name [$root getName]
+
+    # Cluster the loads into leaves, then the leaves into branches
+    set keyed {}
+    foreach iterm [$root getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend keyed [list $x $y [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    set load_count [llength $keyed]
+    set level 0
+    while {[llength $keyed] > $::env(ECO_CHAIN_FANOUT)} {
+        set next {}
+        set index 0
+        foreach group [bisect $keyed $::env(ECO_CHAIN_FANOUT)] {
+            set sum_x 0
+            set sum_y 0
+            set pins {}
+            foreach item $group {
+                lassign $item x y pin
+                incr sum_x $x
+                incr sum_y $y
+                lappend pins [get_pins $pin]
+            }
+            set x [expr {$sum_x / [llength $group]}]
+            set y [expr {$sum_y / [llength $group]}]
+            set name "${root_name}_tree_${level}_$index"
+            # Take the buffer's name from insert_buffer, which appends a number to the name given
+            set buffer [insert_buffer -buffer_cell $::env(ECO_CHAIN_BUFFER) -net [get_nets $root_name] -load_pins $pins \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net]
+            lappend next [list $x $y [get_full_name $buffer]/A]
+            incr index
+            incr tree_buffers
+        }
+        set keyed $next
+        incr level
+    }
+    utl::info FLW 714 "$root_name: [dict size $chain_buffers] chain buffers replaced by a tree of $level levels over $load_count loads"
+}
+utl::info FLW 715 "$tree_buffers tree buffers added"
+step_done "Chain rebuild" $start
 
 # Repair slew and capacitance with scan and test mode free
 # The case analysis hides the scan enable and test mode nets from repair, and those nets reach every clock gate copy's test enable.
