@@ -10,11 +10,12 @@ figures you must take from the release run. The ports and registers are
 specified in the Barwon-BDM interface document, and the floorplan and clocking
 in the Barwon-BDM implementation plan.
 
-The README gives the sign-off status of the release. Figures that only the
-release run can give are left in the tables below as *release run*, with the
-report that gives them. Figures marked with a run name such as ``signoff-1``
-were measured on the database of that earlier run and show the order of
-magnitude only.
+The README gives the sign-off status of the release. The block is not yet
+signed off. The figures below come from run ``signoff-5``, the last full
+sign-off, and name the report that gives them, so that the release run can
+replace each one. Figures marked with another run name, such as
+``signoff-1``, were measured on the database of that earlier run and show the
+order of magnitude only.
 
 Views
 -----
@@ -96,8 +97,8 @@ apply to the netlist, not to the timing models.
 Outline, layers and pins
 ------------------------
 
-The abstract's ``SIZE`` gives the outline. In run ``signoff-1`` the die is
-3,103.835 um by 2,075.890 um. The block routes signals on met1 to met5 and its
+The abstract's ``SIZE`` gives the outline. In run ``signoff-5`` the die is
+3,103.785 um by 2,075.190 um. The block routes signals on met1 to met5 and its
 power grid on met4 (vertical straps) and met5 (horizontal straps), and met5 is
 the top routing layer of the kit. The abstract therefore blocks li1 and met1
 to met5 over the whole outline. You must not route any chip signal or supply
@@ -170,8 +171,8 @@ balancing against the chip.
      - 39.996 ns (25 MHz plus 100 ppm)
      - 0.5 ns skew, 3.0 ns insertion
 
-The release run gives the insertion delay and skew of each clock. The
-project's clock report (``make clock-report``, which ``make signoff`` runs on
+The release run gives the insertion delay and skew of each clock, and the
+table gives those of run ``signoff-5``. The project's clock report (``make clock-report``, which ``make signoff`` runs on
 the final database into ``build/own_checks/clock_report_<corner>.txt``) gives
 the latest arrival at a register or SRAM clock pin less the arrival at the
 clock pin as insertion, and the latest less the earliest arrival as skew, at
@@ -189,29 +190,33 @@ measured. All of these figures include the 5% late derate of the constraints.
      - Report that gives it
    * - ``core_clk``
      - ss_100C_1v60
-     - *release run*
-     - *release run*
+     - 5.84
+     - 1.71
      - clock report at ss_100C_1v60
    * - ``core_clk``
      - tt_025C_1v80
-     - *release run*
+     - 3.09
      - not measured
      - ``max_clock_tree_path`` arc of the tt_025C_1v80 model
    * - ``core_clk``
      - ff_n40C_1v95
-     - *release run*
-     - *release run*
+     - 2.14
+     - 0.59
      - clock report at ff_n40C_1v95
    * - ``axi_clk``
-     - each corner, as for ``core_clk``
-     - *release run*
-     - *release run*
+     - ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
+     - mean 4.67, 2.46 (arc), mean 1.68
+     - mean 0.13 and 0.10 from ``core_clk``'s mean at ss and ff
      - as for ``core_clk``
    * - ``lane_clk0`` to ``lane_clk3``
-     - each corner, as for ``core_clk``
-     - *release run*
-     - *release run*
+     - ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
+     - 2.82 to 2.87, 1.49 to 1.52 (arc), 1.06 to 1.08
+     - 0.16 to 0.22 at ss, 0.03 to 0.06 at ff
      - as for ``core_clk``
+
+The clock report gives ``axi_clk`` as its mean insertion against
+``core_clk``'s mean (4.80 ns at ss_100C_1v60 and 1.77 ns at ff_n40C_1v95),
+since the plan bounds the difference of the two means.
 
 Port budgets
 ------------
@@ -275,7 +280,8 @@ registers.
 The soft-bit outputs come straight from flops at the east pins, and
 ``soft_ready`` reaches only the skid buffer's select and enables. The timing
 models of run ``signoff-1`` have combinational arcs from ``s_axi_awvalid`` and
-``s_axi_wvalid`` to ``s_axi_awready`` and ``s_axi_wready``, so the AXI master
+``s_axi_wvalid`` to ``s_axi_awready`` and ``s_axi_wready``, as do those of run
+``signoff-5``, so the AXI master
 must not make either valid depend on either ready, as the AXI protocol already
 requires.
 
@@ -346,7 +352,7 @@ The flow inserts 12 scan chains. Chain k runs from ``scan_in[k]`` to
 latches. Each ``scan_out`` is gated by ``scan_en``, so it stays low in
 functional operation. Shift at 20 MHz with ``scan_en`` and ``test_mode`` high
 and the test clock on all six clock pins. The chain lengths below are those of
-run ``signoff-1``. The release run's ``build/barwon_bdm/reports/scan_chains.txt``
+run ``signoff-5``. The release run's ``build/barwon_bdm/reports/scan_chains.txt``
 gives the final lengths.
 
 .. list-table:: Scan chains
@@ -354,10 +360,10 @@ gives the final lengths.
 
    * - Chains
      - Clock in func
-     - Flops per chain (``signoff-1``)
+     - Flops per chain (``signoff-5``)
    * - 0 to 6
      - ``core_clk``
-     - 1,276
+     - 1,274 or 1,275
    * - 7
      - ``axi_clk``
      - 174
@@ -365,7 +371,7 @@ gives the final lengths.
      - ``lane_clk0`` to ``lane_clk3``
      - 179
 
-At 20 MHz a chain of 1,276 flops takes 63.8 us to load.
+At 20 MHz a chain of 1,275 flops takes 63.75 us to load.
 
 Power and IR drop
 -----------------
@@ -383,13 +389,13 @@ activity of the testbench's sustained workload. Its report
      - Value
      - Limit
    * - Total power at full activity
-     - *release run* (``power_mw``)
+     - 207.2 mW (``power_mw``, ``signoff-5``)
      -
    * - Of which the eight SRAMs
-     - *release run* (``macro_power_mw``)
+     - 117.1 mW (``macro_power_mw``, ``signoff-5``)
      -
    * - Static IR drop per rail
-     - *release run* (``ir_drop_pct``)
+     - 0.56%, 10.0 mV (``ir_drop_pct``, ``signoff-5``)
      - 3%
 
 The SRAMs have only a typical Liberty view, so the specification's IR-drop

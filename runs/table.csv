@@ -23,3 +23,6 @@ place-6,14aa004,read muxes with engine 0 and 80 um column gaps; placement to glo
 route-6,14aa004,detailed routing of the place-6 layout,0.010,0.000,0.100,0,0,,
 eco-3,14aa004,ECO stage on the route-6 layout (routes to the end),-0.183,-2.970,0.024,0,0,,
 signoff-4,402a6fb,full sign-off with the ECO stage,-0.183,-2.968,-0.031,0,0,884973,102724
+route-7,1c68678,the place-6 flow rebuilt from an empty build folder: placement to detailed routing,-0.060,-0.060,0.100,0,0,,
+eco-4,ea7e369,ECO stage with the buffer chain rebuilt as a tree and wider slew margins on the route-7 layout,-0.126,-0.350,0.044,0,0,,
+signoff-5,ea7e369,full sign-off with the buffer chain rebuilt in the ECO stage,-0.126,-0.369,-0.057,0,0,888960,102724

@@ -12,8 +12,8 @@ in sky130hd with `core_clk` at 83.3 MHz (12.0 ns), eight
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows met2 to met5 of the routed GDS of the fourth full pass (run
-`signoff-4`, made by `flow/scripts/gds_picture.py`): the lanes, capture and
+The picture shows met2 to met5 of the routed GDS of the fifth full pass (run
+`signoff-5`, made by `flow/scripts/gds_picture.py`): the lanes, capture and
 the estimator in their regions of the west strip, the engines filling the two
 channels between the three rows of macros, `soft_out` in the ninth slot, and
 the met4 and met5 power straps. The placement of the
@@ -25,16 +25,18 @@ The design is **not signed off**. The RTL, the testbench, the reference model
 and the flow from synthesis through clock trees, routing, repair, the ECO
 stage on the routed database, fill and GDS are in place at full size, with the
 hand-off views and integration notes. The last full sign-off is run
-`signoff-4` (commit `402a6fb`, the flow of commit `14aa004`), whose verdict is
+`signoff-5` (the working checkout of commit `ea7e369`), whose verdict is
 SIGNOFF OPEN: 25 checks pass, among them LVS, DRC and routing, and the four
 that fail (antenna, slack, clocks, electrical) are on the pending list. The
-fourth pass (runs `place-6` to `signoff-4`) placed the buffer pool's read
-muxes in channel 1 with engine 0, widened the column gaps from 60 um to
-80 um and repaired slew to 30% below the limit before routing. Every repair
-stage now fits, the ECO stage routes to the end, and against `signoff-3`
-functional setup went from -1.48 ns to -0.18 ns, slew misses from 3,511 to
-530 and antenna nets from 448 to 326. Each figure below names its run, and
-`runs/table.csv` gives the commit each run was made from.
+fifth pass rebuilt the layout of the fourth from an empty build folder (run
+`route-7`) and changed the ECO stage (run `eco-4`). The stage now replaces
+a chain of buffers that ends at a failing setup endpoint by a tree, which
+removed every setup miss through engine 0's clock gate enables, and it
+repairs slew with the 30% margin of the stages before routing. Against
+`signoff-4`, functional setup went from -0.18 ns on 27 endpoints to
+-0.13 ns on 4, and the slew and capacitance misses from 530 and 25 to 362
+and 9. Each figure below names its run, and `runs/table.csv` gives the
+commit each run was made from.
 
 **RTL freeze** is declared at commit `06151ad`, and every run from `place-4`
 on is made from the frozen RTL. Later RTL changes need a reason from a report,
@@ -48,35 +50,35 @@ a review or a failing test.
 | Mutants, control logic | 14 of 20 | 19 of 20 | `bench-2` |
 | Coverage, lines and branches | the command's bars | 99.76% and 99.76%, pass | `bench-2` |
 | Cells | the sign-off size bound, 1.5 x 70,000 logic cells | 102,732 at synthesis of the frozen RTL, size check passes | `place-4` |
-| Outline goals | die at most 6,450,000 um2, width over height 1.48 to 1.52 | die 3,103.8 x 2,075.2 um, 6,440,934 um2, 1.4957 | outline report, `signoff-4` |
-| Outline | 1.5:1 at 46% | core 3,085.2 x 2,053.6 um (1.502:1) at 46.12% | floorplan rules, `signoff-4` |
-| Unit regions | every unit in its region | 6 of 6 regions hold all their cells, the buffer pool's read muxes with engine 0 | floorplan rules, `signoff-4` |
+| Outline goals | die at most 6,450,000 um2, width over height 1.48 to 1.52 | die 3,103.8 x 2,075.2 um, 6,440,944 um2, 1.4957 | `signoff-5` |
+| Outline | 1.5:1 at 46% | core 3,085.2 x 2,053.6 um (1.502:1) at 46.12% | floorplan rules, `signoff-5` |
+| Unit regions | every unit in its region | 6 of 6 regions hold all their cells, the buffer pool's read muxes with engine 0 | floorplan rules, `signoff-5` |
 | Setup at placement, ss_100C_1v60, ideal clocks | core_clk WNS no worse than -0.6 ns | +0.09 ns, TNS 0 | `place-6` |
 | core_clk insertion, ss_100C_1v60 | 3.5 ns | 5.37 ns at best over three trees (missed) | `cts-2` |
 | core_clk skew and insertion, ss / ff, placement parasitics | 0.6 ns and 3.5 ns | 1.44 / 0.57 ns and 5.38 / 2.16 ns (1.79 ns and 5.36 ns at ss in `cts-3`) | `cts-4` |
-| Lane clock insertion, final database, ss / ff | 3.0 ns | at most 2.87 / 1.08 ns | `signoff-4` clock report |
-| axi_clk mean insertion against core_clk's, final database, ss / ff | within 0.3 ns | 0.066 / 0.072 ns | `signoff-4` clock report |
+| Lane clock insertion, final database, ss / ff | 3.0 ns | at most 2.87 / 1.08 ns | `signoff-5` clock report |
+| axi_clk mean insertion against core_clk's, final database, ss / ff | within 0.3 ns | 0.128 / 0.095 ns | `signoff-5` clock report |
 | Register clock pins over 0.2 ns of slew at ss, placement parasitics | none over 150 ps at tt | 425, worst 0.31 ns (4,896 with gate copies of ten) | `cts-4` |
 | Test-mode hold after repair, placement parasitics | 0 | capture +0.04 ns at the crossings before their extra 0.4 ns margin, crossing bound -0.09 ns | `cts-4` |
-| Global-route overflow | 0 | 0 (711 and 15 edges in trials with 60 um gaps) | `place-6` |
-| Setup and hold on global-route parasitics | 0 | -1.28 ns (TNS -69.3 ns) before repair, +0.01 ns and +0.10 ns after | `route-6` |
-| Detailed routing | 0 violations | 0 after 18 iterations | `route-6` |
-| ECO stage on the routed database | routes after its repair | routes, 0 violations; setup -0.25 to -0.18 ns, slew misses 738 to 530 | `eco-3` |
-| Full sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; antenna, slack, clocks and electrical open | `signoff-4` |
-| LVS and DRC | clean | clean (89,159 m1.2 markers in `signoff-1`) | `signoff-4` |
-| Setup, func, ss_100C_1v60, extracted | 0 | -0.18 ns on 27 endpoints, TNS -2.97 ns, one ECO pass (missed) | `signoff-4` |
-| Hold, func, ff / tt | 0 | +0.024 ns / +0.053 ns | `signoff-4` |
-| Hold, shift and capture, ss / tt / ff | 0 | +0.277 ns / +0.003 ns / -0.031 ns on 1 lane-to-core endpoint (missed) | `signoff-4` |
-| Slew and capacitance, ss_100C_1v60 | 1.0 ns and Liberty's | 530 and 25 misses, worst 3.06 ns (missed) | `signoff-4` |
-| Clock-pin slew at tt, port skew func / test | 150 ps, 0.5 ns / 1.5 ns | 252 pins up to 0.23 ns, 0.73 ns / 1.87 ns (missed) | `signoff-4` |
-| Antennas | none | 326 nets, worst ratio 700 (missed) | `signoff-4` |
-| Static IR drop, power | 3% | 0.56%, 207.1 mW | `signoff-4` |
-| core_clk insertion and skew, final database, ss / ff | 3.5 ns and 0.6 ns | 5.81 / 2.11 ns and 1.75 / 0.58 ns (missed at ss) | `signoff-4` clock report |
-| Gray buses, both corners | 1.0 ns spread, 6.0 ns longest bit | pass, widest 0.82 ns, longest 4.89 ns | `signoff-4` Gray-bus report |
-| Shift simulation (12 chains), four-state reset simulation | pass | pass on the final netlist | `signoff-4` |
+| Global-route overflow | 0 | 0 after 40 extra rounds (711 and 15 edges in trials with 60 um gaps in `place-6`) | `route-7` |
+| Setup and hold on global-route parasitics | 0 | -1.30 ns (TNS -72.3 ns) before repair, -0.06 ns and +0.10 ns after | `route-7` |
+| Detailed routing | 0 violations | 0 after 13 iterations | `route-7` |
+| ECO stage on the routed database | routes after its repair | routes, 0 violations; setup -0.23 to -0.13 ns, slew misses 670 to 362, one buffer chain rebuilt as a tree | `eco-4` |
+| Full sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; antenna, slack, clocks and electrical open | `signoff-5` |
+| LVS and DRC | clean | clean (89,159 m1.2 markers in `signoff-1`) | `signoff-5` |
+| Setup, func, ss_100C_1v60, extracted | 0 | -0.13 ns on 4 endpoints in engine 1's complex rotator, 0.37 ns in all, one ECO pass (missed) | `signoff-5` |
+| Hold, func, every corner | 0 | pass | `signoff-5` |
+| Hold, shift and capture, tt / ff | 0 | -0.038 ns / -0.057 ns on 2 lane-to-core endpoints, pass at ss (missed) | `signoff-5` |
+| Slew and capacitance, ss_100C_1v60 | 1.0 ns and Liberty's | 362 and 9 misses, worst 2.25 ns (missed) | `signoff-5` |
+| Clock-pin slew at tt, port skew func / test | 150 ps, 0.5 ns / 1.5 ns | 265 pins up to 0.30 ns, 0.74 ns / 1.92 ns (missed) | `signoff-5` |
+| Antennas | none | 363 nets (326 in `signoff-4`) (missed) | `signoff-5` |
+| Static IR drop, power | 3% | 0.56%, 207.2 mW | `signoff-5` |
+| core_clk insertion and skew, final database, ss / ff | 3.5 ns and 0.6 ns | 5.84 / 2.14 ns and 1.71 / 0.59 ns (missed at ss) | `signoff-5` clock report |
+| Gray buses, both corners | 1.0 ns spread, 6.0 ns longest bit | pass, widest 0.84 ns, longest 4.91 ns | `signoff-5` Gray-bus report |
+| Shift simulation (12 chains), four-state reset simulation | pass | pass on the final netlist | `signoff-5` |
 | rtl check on the frozen RTL | pass | 7 of 8 items pass, and the eighth only asks to remove the pending row | clock-tree database of `cts-3` |
 | Crossings and structure in func, shift and capture | pass | pass | clock-tree database of `cts-3` |
-| Scan enable settling, final database, ss / ff | 20 ns | 9.40 / 3.38 ns | `signoff-4` |
+| Scan enable settling, final database, ss | 20 ns | 9.17 ns | `signoff-5` |
 
 The figures of the first full pass (run `signoff-1`, RTL before the freeze)
 are in `runs/signoff-1.rst`.
@@ -94,11 +96,13 @@ Closed in this state:
   placement, stitching, repair, clock trees with a designed trunk, hold repair
   in shift and in capture, global routing, repair on global-route parasitics,
   detailed routing with antenna repair, an ECO stage on the routed database
-  that repairs on extracted parasitics and routes the design again (run
-  `eco-3`), fill and GDS.
+  that rebuilds buffer chains at failing setup endpoints as trees, repairs on
+  extracted parasitics and routes the design again (run `eco-4`), fill and
+  GDS.
 - The hand-off views (`make views`), each read back by the tool that uses it,
   with the pin order and the integration notes (`doc/integration.rst`). They
-  were last built and read back from the final database of run `signoff-4`.
+  were last built and read back from the final database of run `signoff-5`,
+  and the integration notes give that run's figures.
 - The sign-off configuration's modes, crossings, structure allowances and
   SRAM pin limits.
 - The project's own checks, each with a failing case: floorplan, region and
@@ -108,40 +112,41 @@ Closed in this state:
 - The third design review of the plan's changes, with the run that covers
   each case (`doc/design_review.rst`).
 
-Open, each with a row in `signoff/pending`, figures from `signoff-4`:
+Open, each with a row in `signoff/pending`, figures from `signoff-5`:
 
-- Setup, slew and capacitance on the routed database: func setup -0.18 ns at
-  the slow corner on 27 endpoints, from the core reset synchronizer to the
-  enables of engine 0's clock gate copies, and 530 slew and 25 capacitance
-  misses, 303 of them on antenna diodes and most of the rest in the buffer
-  pool (worst 3.06 ns). One pass of the ECO stage ran (run `eco-3`). It
-  estimates every net that it changes from placement, so the nets that it
-  buffered or resized come back over the limit on the next extraction. A
-  second pass, or repair of the changed nets on global-route parasitics
-  before they are routed, has not been tried. The SRAM read paths keep
-  0.53 ns or more (`runs/excerpts/signoff-4-worst-paths.txt`).
-- `core_clk` insertion and skew at the slow corner: 5.81 ns and 1.75 ns on
+- Setup, slew and capacitance on the routed database: func setup -0.13 ns at
+  the slow corner on 4 endpoints in engine 1's complex rotator, and 362 slew
+  and 9 capacitance misses (worst 2.25 ns at antenna diode pins, and
+  34.2 fF on `dout1` pins of `u_burst_ram_1`). One pass of the ECO stage ran
+  (run `eco-4`). It estimates the nets that it changes from placement and
+  routes every net again, so some repaired nets come back over the limit on
+  the next extraction. A second pass, or routing only the changed nets, has
+  not been run on this layout. The buffer chain that the stage rebuilds is
+  made by the clock tree stage's buffering of the gate copies' enables, and
+  that stage is unchanged. The SRAM read paths keep 0.71 ns or more
+  (`runs/excerpts/signoff-5-worst-paths.txt`).
+- `core_clk` insertion and skew at the slow corner: 5.84 ns and 1.71 ns on
   the final database, against 3.5 ns and 0.6 ns. At the fast corner both pass
-  (2.11 ns and 0.58 ns). Three trees were built and the best reached 5.37 ns
+  (2.14 ns and 0.59 ns). Three trees were built and the best reached 5.37 ns
   on placement parasitics (run `cts-2`), because the tree builder's lower
   levels drive up to 0.57 pF at 0.6 ns to 0.8 ns a stage. A fourth tree with
   split last-level nets (run `cts-4`, the tree of this pass) cut the skew and
   left the insertion at 5.38 ns.
-- The test clock's port skew, 1.87 ns against 1.5 ns, follows from that
+- The test clock's port skew, 1.92 ns against 1.5 ns, follows from that
   insertion: the lane trees may not pass 3.0 ns, and `core_clk`'s port
-  registers arrive near 4.4 ns at the slow corner. Test-mode hold now passes
-  at the slow and typical corners and misses by 0.03 ns at the fast corner on
-  one lane-to-core path.
-- Clock-pin slew: 252 pins over 150 ps at the typical corner, worst 0.23 ns,
-  on buffer pool staging registers (167 pins, worst 0.36 ns, in `signoff-3`),
-  and `core_clk`'s port skew of 0.73 ns against 0.5 ns, where `soft_out`'s
+  registers arrive near 4.4 ns at the slow corner. Test-mode hold passes at
+  the slow corner and misses by 0.04 ns at the typical and 0.06 ns at the
+  fast corner on two lane-to-core paths. The flow repairs hold in the test
+  modes only before routing.
+- Clock-pin slew: 265 pins over 150 ps at the typical corner, worst 0.30 ns,
+  and `core_clk`'s port skew of 0.74 ns against 0.5 ns, where `soft_out`'s
   registers arrive late.
-- Antennas: 326 nets, worst ratio 700 against 400, with one round at global
-  routing, one on the ECO stage's own global routes and none after detailed
-  routing, where each round reruns the router over the whole design.
-- Release 1.0 waits for SIGNOFF PASS. The hand-off views were built and read
-  back from the final database of run `signoff-4`; the integration notes
-  still leave the release run's figures open.
+- Antennas: 363 nets, with one round at global routing, one on the ECO
+  stage's own global routes and none after detailed routing. One round after
+  the ECO stage's detailed routing was tried in run `eco-4`. Its 2,571 diodes
+  left the router at 714 violations after 11 iterations and 55 minutes, and
+  it was stopped.
+- Release 1.0 waits for SIGNOFF PASS.
 
 Noticed and left alone: synthesis merged the six pages' write-data and
 write-address staging registers into one register that drives all six
