@@ -88,7 +88,7 @@ Own checks
 The Gray-bus report passed at both corners: widest spread 0.84 ns at
 ss_100C_1v60 and 0.26 ns at ff_n40C_1v95, longest bit 4.91 ns and 1.65 ns.
 The scan enable report reached all 11,649 test enables, the latest 9.17 ns
-after the pin at ss_100C_1v60. The clock report failed at the slow corner on
+after the pin at ss_100C_1v60 and 3.31 ns at ff_n40C_1v95. The clock report failed at the slow corner on
 core_clk's insertion (5.84 ns) and skew (1.71 ns), and passed at the fast
 corner. The hand-off views (``make views``, 2 threads) were built from this
 run's final database and read back in 439 s.

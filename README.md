@@ -78,7 +78,7 @@ a review or a failing test.
 | Shift simulation (12 chains), four-state reset simulation | pass | pass on the final netlist | `signoff-5` |
 | rtl check on the frozen RTL | pass | 7 of 8 items pass, and the eighth only asks to remove the pending row | clock-tree database of `cts-3` |
 | Crossings and structure in func, shift and capture | pass | pass | clock-tree database of `cts-3` |
-| Scan enable settling, final database, ss | 20 ns | 9.17 ns | `signoff-5` |
+| Scan enable settling, final database, ss / ff | 20 ns | 9.17 / 3.31 ns | `signoff-5` |
 
 The figures of the first full pass (run `signoff-1`, RTL before the freeze)
 are in `runs/signoff-1.rst`.
