@@ -14,9 +14,14 @@ export ECO_SLEW_MARGIN = 30
 export ECO_CAP_MARGIN = 20
 
 # Repair of setup, in ns, and the share of violating endpoints worked on, in percent
-# New and changed nets carry placement estimates until they are routed and extracted, so setup is repaired with some margin.
-export ECO_SETUP_MARGIN = 0.05
+# New and changed nets carry placement estimates until they are routed and extracted, so setup is repaired with some margin. A margin of 0.05 ns left 3 endpoints of engine 1's complex rotator at -0.13 ns after the reroute (run eco-4).
+export ECO_SETUP_MARGIN = 0.15
 export ECO_REPAIR_TNS = 100
+
+# Antenna repair on the stage's global routes, in rounds and percent below each ratio
+# One round at 30% took 31 s and left 363 nets after detailed routing (run eco-4), so three rounds work further below each ratio.
+export ECO_GRT_ANTENNA_ITERATIONS = 3
+export ECO_GRT_ANTENNA_MARGIN = 50
 
 # Antenna repair after routing, in rounds and percent below each ratio
 # A round runs the detailed router over the whole design again. One round on the stage's own routing inserted 2,571 diodes on 363 nets, and its detailed routing still had 714 violations after 11 iterations and 55 minutes (run eco-4), so no round runs here.
@@ -29,3 +34,7 @@ export ECO_CHAIN_MIN_BUFFERS = 5
 export ECO_CHAIN_MAX_LOADS = 1000
 export ECO_CHAIN_FANOUT = 12
 export ECO_CHAIN_BUFFER = sky130_fd_sc_hd__buf_8
+
+# Clock leaf buffers resized where a register clock pin is slower than this, in ns at ss_100C_1v60
+export ECO_CLOCK_LEAF_SLEW = 0.22
+export ECO_CLOCK_LEAF_BUFFER = sky130_fd_sc_hd__clkbuf_16

@@ -4,8 +4,8 @@ source $::env(FLOW_SCRIPTS)/load.tcl
 
 # Stop early if a setting is missing
 foreach setting {ECO_SLOW_RULES ECO_FAST_RULES ECO_CUT_RESISTANCE ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_REPAIR_TNS
-        ECO_ANTENNA_ROUNDS ECO_ANTENNA_MARGIN ECO_CHAIN_MIN_BUFFERS ECO_CHAIN_MAX_LOADS ECO_CHAIN_FANOUT ECO_CHAIN_BUFFER
-        GRT_ANTENNA_ITERATIONS GRT_ANTENNA_MARGIN HOLD_SLACK_MARGIN DETAILED_ROUTE_END_ITERATION} {
+        ECO_ANTENNA_ROUNDS ECO_ANTENNA_MARGIN ECO_GRT_ANTENNA_ITERATIONS ECO_GRT_ANTENNA_MARGIN ECO_CLOCK_LEAF_SLEW ECO_CLOCK_LEAF_BUFFER ECO_CHAIN_MIN_BUFFERS ECO_CHAIN_MAX_LOADS ECO_CHAIN_FANOUT ECO_CHAIN_BUFFER
+        HOLD_SLACK_MARGIN DETAILED_ROUTE_END_ITERATION} {
     if {![info exists ::env($setting)]} {
         utl::error FLW 710 "$setting is not set, see flow/settings_eco.mk"
     }
@@ -249,6 +249,29 @@ dict for {root_name length} $chains {
 utl::info FLW 715 "$tree_buffers tree buffers added"
 step_done "Chain rebuild" $start
 
+# Upsize the clock leaf buffers whose registers see slow clock edges
+# The sign-off holds register clock pins to 150 ps of slew at tt_025C_1v80, and this stage loads only the slow and fast corners. Every register clock pin over 150 ps at the typical corner was over 0.24 ns at the slow corner (run signoff-5), so a driver is resized when one of its register clock pins is slower than the setting at ss_100C_1v60. Clock gate copies and drivers at the largest size are left alone.
+set start [clock seconds]
+set slow_clock_pins 0
+set leaf_drivers [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $::env(ECO_CLOCK_LEAF_SLEW)} continue
+    incr slow_clock_pins
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_inst [$driver getInst]
+    if {[regexp {^sky130_fd_sc_hd__clkbuf_[0-9]+$} [[$driver_inst getMaster] getName]]
+            && [[$driver_inst getMaster] getName] ne $::env(ECO_CLOCK_LEAF_BUFFER)} {
+        dict set leaf_drivers [$driver_inst getName] 1
+    }
+}
+foreach name [dict keys $leaf_drivers] {
+    replace_cell [get_cells $name] $::env(ECO_CLOCK_LEAF_BUFFER)
+}
+utl::info FLW 718 "$slow_clock_pins register clock pins over $::env(ECO_CLOCK_LEAF_SLEW) ns at ss_100C_1v60, [dict size $leaf_drivers] leaf buffers resized to $::env(ECO_CLOCK_LEAF_BUFFER)"
+step_done "Clock leaf sizing" $start
+
 # Repair slew and capacitance with scan and test mode free
 # The case analysis hides the scan enable and test mode nets from repair, and those nets reach every clock gate copy's test enable.
 set start [clock seconds]
@@ -270,6 +293,19 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 step_done "Hold repair" $start
+
+# Remove the antenna diodes of the earlier stages
+# They sit where the old routes needed them, and the global router's antenna repair does not add diodes to a net that has some (GRT-0243), so the new routes' antennas on 106 such nets stayed (run eco-4). The repair below places diodes for the new routes.
+set start [clock seconds]
+set removed_diodes 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+        odb::dbInst_destroy $inst
+        incr removed_diodes
+    }
+}
+utl::info FLW 719 "$removed_diodes antenna diodes removed"
+step_done "Diode removal" $start
 
 # Legalize the new and resized cells only
 # Every other placed cell is locked for the legalizer, so that routed neighbours stay where they are.
@@ -360,11 +396,13 @@ if {$unguided > 0} {
 }
 step_done "Global routing" $start
 
-# Repair antennas on the new global routes, as the global routing stage does
-# The diodes of the earlier stages stay in the netlist, but the new routes differ from the old, so without this round detailed routing inherits every antenna that the new routes make.
+# Repair antennas on the new global routes
+# Without this repair detailed routing inherits every antenna that the new routes make. Detailed routes differ from the global ones, so the repair works below each ratio by the margin set.
 set start [clock seconds]
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations $::env(GRT_ANTENNA_ITERATIONS) -ratio_margin $::env(GRT_ANTENNA_MARGIN)
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations $::env(ECO_GRT_ANTENNA_ITERATIONS) -ratio_margin $::env(ECO_GRT_ANTENNA_MARGIN)
 check_placement -verbose
+set antennas_global [check_antennas]
+utl::info FLW 720 "$antennas_global nets break an antenna rule on the global routes"
 step_done "Antenna repair on global routes" $start
 
 # Route in detail as the detailed routing stage does
