@@ -42,7 +42,7 @@ after the reroute with a margin of 0.05 ns. The margin is now 0.15 ns.
 The run
 -------
 
-The stage ran with 8 threads:
+The stage (the content of commit ``ca17fa4``) ran with 8 threads:
 
 .. code-block:: text
 

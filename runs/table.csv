@@ -26,3 +26,6 @@ signoff-4,402a6fb,full sign-off with the ECO stage,-0.183,-2.968,-0.031,0,0,8849
 route-7,1c68678,the place-6 flow rebuilt from an empty build folder: placement to detailed routing,-0.060,-0.060,0.100,0,0,,
 eco-4,ea7e369,ECO stage with the buffer chain rebuilt as a tree and wider slew margins on the route-7 layout,-0.126,-0.350,0.044,0,0,,
 signoff-5,ea7e369,full sign-off with the buffer chain rebuilt in the ECO stage,-0.126,-0.369,-0.057,0,0,888960,102724
+eco-5,ca17fa4,ECO stage with fresh diodes three antenna rounds clock leaf sizing and 0.15 ns setup margin on the route-7 layout,-0.171,-0.430,0.053,0,0,,
+eco-6,ca17fa4,trial: eco-5 with core_clk port registers moved to new leaves (not in the flow),-1.390,-14.880,0.066,0,0,,
+signoff-6,ca17fa4,full sign-off with the ECO stage of eco-5,-0.171,-0.431,-0.091,0,0,899067,102724
