@@ -29,3 +29,4 @@ signoff-5,ea7e369,full sign-off with the buffer chain rebuilt in the ECO stage,-
 eco-5,ca17fa4,ECO stage with fresh diodes three antenna rounds clock leaf sizing and 0.15 ns setup margin on the route-7 layout,-0.171,-0.430,0.053,0,0,,
 eco-6,ca17fa4,trial: eco-5 with core_clk port registers moved to new leaves (not in the flow),-1.390,-14.880,0.066,0,0,,
 signoff-6,ca17fa4,full sign-off with the ECO stage of eco-5,-0.171,-0.431,-0.091,0,0,899067,102724
+eco-7,ca17fa4,trial: eco-5 without clock leaf sizing (not in the flow; core_clk trunk rerouted the long way),-0.019,-0.030,-0.287,0,0,,

@@ -123,7 +123,11 @@ Open, each with a row in `signoff/pending`, figures from `signoff-6`:
   SRAMs, which repair cannot see, since it buffers along the Steiner tree of
   the pins. The ECO stage estimates the nets that it changes from placement
   and routes every net again, so some repaired nets come back over the limit
-  on the next extraction. The SRAM read paths keep 0.28 ns or more
+  on the next extraction. It also routes the clock nets again with the
+  signal nets, and in a trial without the leaf sizing (run `eco-7`) the
+  reroute took `core_clk`'s trunk 2,600 um the long way round, so the whole
+  tree arrived 0.9 ns late and 125 `axi_clk` to `core_clk` paths missed
+  hold. The SRAM read paths keep 0.28 ns or more
   (`runs/excerpts/signoff-6-worst-paths.txt`).
 - `core_clk` insertion and skew at the slow corner: 5.96 ns and 1.73 ns on
   the final database, against 3.5 ns and 0.6 ns. At the fast corner both pass
