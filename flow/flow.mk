@@ -43,7 +43,9 @@ capture_hold_key := $(call content_key,$(shift_hold_key),constraints/capture.sdc
 global_route_key := $(call content_key,$(capture_hold_key),flow/settings_route.mk flow/scripts/routing_layers.tcl flow/scripts/global_route.tcl)
 grt_repair_key := $(call content_key,$(global_route_key),flow/settings_repair.mk flow/scripts/grt_repair.tcl)
 detail_route_key := $(call content_key,$(grt_repair_key),flow/settings_route.mk flow/scripts/detail_route.tcl)
-eco_key := $(call content_key,$(detail_route_key),flow/settings_eco.mk flow/scripts/routing_layers.tcl flow/scripts/eco.tcl)
+eco_shift_hold_key := $(call content_key,$(detail_route_key),constraints/shift.sdc flow/settings_eco.mk flow/scripts/clock_nets.tcl flow/scripts/extract.tcl flow/scripts/eco_test_hold.tcl)
+eco_capture_hold_key := $(call content_key,$(eco_shift_hold_key),constraints/capture.sdc flow/settings_eco.mk flow/scripts/extract.tcl flow/scripts/eco_test_hold.tcl)
+eco_key := $(call content_key,$(eco_capture_hold_key),flow/settings_eco.mk flow/scripts/routing_layers.tcl flow/scripts/clock_nets.tcl flow/scripts/extract.tcl flow/scripts/eco.tcl)
 # FLOW_ECO=no takes the finish stage straight from detailed routing, for a run that leaves the ECO out
 FLOW_ECO ?= yes
 finish_input = $(if $(filter no,$(FLOW_ECO)),detail_route.$(detail_route_key),eco.$(eco_key))
@@ -64,7 +66,7 @@ define run_stage
 endef
 
 .PHONY: synth floorplan scan pdn tap global_place stitch place flow-reports check-floorplan check-floorplan-test
-.PHONY: cts shift_hold capture_hold global_route grt_repair detail_route eco finish gds
+.PHONY: cts shift_hold capture_hold global_route grt_repair detail_route eco_shift_hold eco_capture_hold eco finish gds
 
 synth: $(FLOW_STAMPS)/synth.$(synth_key)
 floorplan: $(FLOW_STAMPS)/floorplan.$(floorplan_key)
@@ -81,6 +83,8 @@ capture_hold: $(FLOW_STAMPS)/capture_hold.$(capture_hold_key)
 global_route: $(FLOW_STAMPS)/global_route.$(global_route_key)
 grt_repair: $(FLOW_STAMPS)/grt_repair.$(grt_repair_key)
 detail_route: $(FLOW_STAMPS)/detail_route.$(detail_route_key)
+eco_shift_hold: $(FLOW_STAMPS)/eco_shift_hold.$(eco_shift_hold_key)
+eco_capture_hold: $(FLOW_STAMPS)/eco_capture_hold.$(eco_capture_hold_key)
 eco: $(FLOW_STAMPS)/eco.$(eco_key)
 finish: $(FLOW_STAMPS)/finish.$(finish_key)
 gds: $(FLOW_STAMPS)/gds.$(gds_key)
@@ -141,8 +145,15 @@ $(FLOW_STAMPS)/grt_repair.$(grt_repair_key): $(FLOW_STAMPS)/global_route.$(globa
 $(FLOW_STAMPS)/detail_route.$(detail_route_key): $(FLOW_STAMPS)/grt_repair.$(grt_repair_key)
 	$(call run_stage,detail_route,$(FLOW_BUILD)/grt_repair.odb,$(FLOW_BUILD)/routed.odb,1)
 
-$(FLOW_STAMPS)/eco.$(eco_key): $(FLOW_STAMPS)/detail_route.$(detail_route_key)
-	$(call run_stage,eco,$(FLOW_BUILD)/routed.odb,$(FLOW_BUILD)/eco.odb,1)
+# Repair test-mode hold on the routed database, first in shift and then in capture, and then setup, hold and the electrical limits in func
+$(FLOW_STAMPS)/eco_shift_hold.$(eco_shift_hold_key): $(FLOW_STAMPS)/detail_route.$(detail_route_key)
+	$(call run_stage,eco_test_hold,$(FLOW_BUILD)/routed.odb,$(FLOW_BUILD)/eco_shift_hold.odb,1,constraints/shift.sdc)
+
+$(FLOW_STAMPS)/eco_capture_hold.$(eco_capture_hold_key): $(FLOW_STAMPS)/eco_shift_hold.$(eco_shift_hold_key)
+	$(call run_stage,eco_test_hold,$(FLOW_BUILD)/eco_shift_hold.odb,$(FLOW_BUILD)/eco_capture_hold.odb,1,constraints/capture.sdc)
+
+$(FLOW_STAMPS)/eco.$(eco_key): $(FLOW_STAMPS)/eco_capture_hold.$(eco_capture_hold_key)
+	$(call run_stage,eco,$(FLOW_BUILD)/eco_capture_hold.odb,$(FLOW_BUILD)/eco.odb,1)
 
 $(FLOW_STAMPS)/finish.$(finish_key): $(FLOW_STAMPS)/$(finish_input)
 	$(call run_stage,finish,$(FLOW_BUILD)/$(finish_db),$(FLOW_BUILD)/final.odb,1)

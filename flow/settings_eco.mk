@@ -35,6 +35,6 @@ export ECO_CHAIN_MAX_LOADS = 1000
 export ECO_CHAIN_FANOUT = 12
 export ECO_CHAIN_BUFFER = sky130_fd_sc_hd__buf_8
 
-# Clock leaf buffers resized where a register clock pin is slower than this, in ns at ss_100C_1v60
-export ECO_CLOCK_LEAF_SLEW = 0.22
-export ECO_CLOCK_LEAF_BUFFER = sky130_fd_sc_hd__clkbuf_16
+# Hold margin of the test-mode repair on the routed database, in ns
+# That repair works on extracted parasitics, and the stage's reroute then moves each net's delay by some tens of picoseconds.
+export ECO_TEST_HOLD_MARGIN = 0.1

@@ -1,10 +1,12 @@
 # Timing ECO on the routed database
 
 source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/extract.tcl
+source $::env(FLOW_SCRIPTS)/clock_nets.tcl
 
 # Stop early if a setting is missing
 foreach setting {ECO_SLOW_RULES ECO_FAST_RULES ECO_CUT_RESISTANCE ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_REPAIR_TNS
-        ECO_ANTENNA_ROUNDS ECO_ANTENNA_MARGIN ECO_GRT_ANTENNA_ITERATIONS ECO_GRT_ANTENNA_MARGIN ECO_CLOCK_LEAF_SLEW ECO_CLOCK_LEAF_BUFFER ECO_CHAIN_MIN_BUFFERS ECO_CHAIN_MAX_LOADS ECO_CHAIN_FANOUT ECO_CHAIN_BUFFER
+        ECO_ANTENNA_ROUNDS ECO_ANTENNA_MARGIN ECO_GRT_ANTENNA_ITERATIONS ECO_GRT_ANTENNA_MARGIN ECO_CHAIN_MIN_BUFFERS ECO_CHAIN_MAX_LOADS ECO_CHAIN_FANOUT ECO_CHAIN_BUFFER
         HOLD_SLACK_MARGIN DETAILED_ROUTE_END_ITERATION} {
     if {![info exists ::env($setting)]} {
         utl::error FLW 710 "$setting is not set, see flow/settings_eco.mk"
@@ -13,17 +15,6 @@ foreach setting {ECO_SLOW_RULES ECO_FAST_RULES ECO_CUT_RESISTANCE ECO_SLEW_MARGI
 set block [ord::get_db_block]
 set outputs [file dirname $::env(OUTPUT_DB)]
 set stage_start [clock seconds]
-
-# Report each step's run time and the peak memory so far
-proc step_done {name start} {
-    set status_file [open /proc/self/status]
-    set status [read $status_file]
-    close $status_file
-    if {![regexp {VmHWM:\s+(\d+)} $status match peak_kb]} {
-        utl::error FLW 701 "No peak memory in /proc/self/status"
-    }
-    utl::info FLW 702 [format "%s took %d s, peak memory %.1f GB" $name [expr {[clock seconds] - $start}] [expr {$peak_kb / 1048576.0}]]
-}
 
 # Remove fill, if the database holds any
 set fillers 0
@@ -36,28 +27,6 @@ if {$fillers > 0} {
     remove_fillers
 }
 utl::info FLW 703 "$fillers filler cells removed"
-
-# Give the cut layers their resistance for extraction
-set tech [ord::get_db_tech]
-foreach {layer_name ohms} $::env(ECO_CUT_RESISTANCE) {
-    set layer [$tech findLayer $layer_name]
-    if {$layer eq "NULL"} {
-        utl::error FLW 704 "No cut layer $layer_name in the technology"
-    }
-    $layer setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-
-# Extract each corner with its own rules and read the result into that corner
-proc extract_corners {outputs} {
-    foreach {corner rules} [list ss_100C_1v60 $::env(ECO_SLOW_RULES) ff_n40C_1v95 $::env(ECO_FAST_RULES)] {
-        set start [clock seconds]
-        extract_parasitics -ext_model_file $rules
-        write_spef $outputs/eco_$corner.spef
-        read_spef -corner $corner $outputs/eco_$corner.spef
-        step_done "Extraction at $corner" $start
-    }
-}
 
 # Measure timing and the electrical limits in the functional mode
 # Every list of violators is written to a report, and the counts are returned for the table.
@@ -98,7 +67,7 @@ proc router_violations {report} {
 # Repair then estimates only the nets that it changes from placement, and every other net keeps its extracted parasitics.
 set start [clock seconds]
 estimate_parasitics -placement
-extract_corners $outputs
+extract_corners $outputs/eco
 set before [measure before]
 set antennas_before [check_antennas]
 set drc_before [router_violations $::env(REPORTS_DIR)/detail_route_drc.rpt]
@@ -127,6 +96,23 @@ foreach inst [$block getInsts] {
 }
 set pins_before [net_pins $block]
 step_done "Netlist record" $start
+
+# Record the clock nets' route guides
+# The stage routes every net again, and its global routing took core_clk's trunk net 2,600 um the long way where the clock tree stage's guides gave 718 um, so the tree arrived 0.9 ns late (run eco-7). The detailed router follows the guides, so each clock net that the stage leaves alone gets its old guides back before detailed routing.
+set clock_guides [dict create]
+foreach port {core_clk axi_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3} {
+    foreach net [clock_nets [[$block findBTerm $port] getNet]] {
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            set via_layer [$guide getViaLayer]
+            lappend guides [list [$guide getLayer] $via_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+        }
+        dict set clock_guides [$net getName] $guides
+    }
+}
+utl::info FLW 721 "Route guides of [dict size $clock_guides] clock nets recorded"
 
 # Rebuild the buffer chains at failing setup endpoints as trees
 # Slew repair after the clock tree strings the enable of a clock gate's copies through one buffer after another, eighteen deep in engine 0 (run signoff-4), and setup repair mends a path one net at a time, so it cannot shorten such a chain. Each chain's buffers are removed, and its loads get a tree of buffers clustered by location.
@@ -248,29 +234,6 @@ dict for {root_name length} $chains {
 }
 utl::info FLW 715 "$tree_buffers tree buffers added"
 step_done "Chain rebuild" $start
-
-# Upsize the clock leaf buffers whose registers see slow clock edges
-# The sign-off holds register clock pins to 150 ps of slew at tt_025C_1v80, and this stage loads only the slow and fast corners. Every register clock pin over 150 ps at the typical corner was over 0.24 ns at the slow corner (run signoff-5), so a driver is resized when one of its register clock pins is slower than the setting at ss_100C_1v60. Clock gate copies and drivers at the largest size are left alone.
-set start [clock seconds]
-set slow_clock_pins 0
-set leaf_drivers [dict create]
-foreach pin [get_pins -hierarchical */CLK] {
-    set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew <= $::env(ECO_CLOCK_LEAF_SLEW)} continue
-    incr slow_clock_pins
-    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set driver_inst [$driver getInst]
-    if {[regexp {^sky130_fd_sc_hd__clkbuf_[0-9]+$} [[$driver_inst getMaster] getName]]
-            && [[$driver_inst getMaster] getName] ne $::env(ECO_CLOCK_LEAF_BUFFER)} {
-        dict set leaf_drivers [$driver_inst getName] 1
-    }
-}
-foreach name [dict keys $leaf_drivers] {
-    replace_cell [get_cells $name] $::env(ECO_CLOCK_LEAF_BUFFER)
-}
-utl::info FLW 718 "$slow_clock_pins register clock pins over $::env(ECO_CLOCK_LEAF_SLEW) ns at ss_100C_1v60, [dict size $leaf_drivers] leaf buffers resized to $::env(ECO_CLOCK_LEAF_BUFFER)"
-step_done "Clock leaf sizing" $start
 
 # Repair slew and capacitance with scan and test mode free
 # The case analysis hides the scan enable and test mode nets from repair, and those nets reach every clock gate copy's test enable.
@@ -405,6 +368,44 @@ set antennas_global [check_antennas]
 utl::info FLW 720 "$antennas_global nets break an antenna rule on the global routes"
 step_done "Antenna repair on global routes" $start
 
+# Give each clock net whose pins the stage left alone its old guides
+# Diode pins do not count, since every diode was removed above. A clock net that the antenna repair gave a diode keeps its new guides, because the old ones may miss the diode. Keeping the diodes on the clock nets instead stopped the antenna repair with a crash in its diode placement (a first run of this stage).
+proc without_diodes {pins} {
+    return [lsearch -all -inline -not -glob $pins */DIODE]
+}
+set start [clock seconds]
+set moved_cells [dict create]
+foreach inst $changed_cells {
+    dict set moved_cells [$inst getName] 1
+}
+set restored 0
+set pins_now [net_pins $block]
+foreach name [dict keys $clock_guides] {
+    if {![dict exists $pins_now $name]} continue
+    set pins [dict get $pins_now $name]
+    if {$pins ne [without_diodes $pins] || $pins ne [without_diodes [dict get $pins_before $name]]} continue
+    set moved 0
+    foreach pin $pins {
+        if {[dict exists $moved_cells [file dirname $pin]]} {
+            set moved 1
+        }
+    }
+    if {$moved} continue
+    set net [$block findNet $name]
+    foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+    }
+    foreach record [dict get $clock_guides $name] {
+        lassign $record layer via_layer x_min y_min x_max y_max congested jumper connected
+        set guide [odb::dbGuide_create $net $layer $via_layer [odb::Rect guide_box $x_min $y_min $x_max $y_max] $congested]
+        $guide setIsJumper $jumper
+        $guide setIsConnectedToTerm $connected
+    }
+    incr restored
+}
+utl::info FLW 722 "$restored of [dict size $clock_guides] clock nets take their old guides"
+step_done "Clock guide restore" $start
+
 # Route in detail as the detailed routing stage does
 proc route_details {} {
     detailed_route \
@@ -439,7 +440,7 @@ write_db $::env(OUTPUT_DB)
 
 # Extract again and report
 set start [clock seconds]
-extract_corners $outputs
+extract_corners $outputs/eco
 set after [measure after]
 step_done "Extraction and report after repair" $start
 
