@@ -30,3 +30,6 @@ eco-5,ca17fa4,ECO stage with fresh diodes three antenna rounds clock leaf sizing
 eco-6,ca17fa4,trial: eco-5 with core_clk port registers moved to new leaves (not in the flow),-1.390,-14.880,0.066,0,0,,
 signoff-6,ca17fa4,full sign-off with the ECO stage of eco-5,-0.171,-0.431,-0.091,0,0,899067,102724
 eco-7,ca17fa4,trial: eco-5 without clock leaf sizing (not in the flow; core_clk trunk rerouted the long way),-0.019,-0.030,-0.287,0,0,,
+eco-8,347928a,ECO stage with test-mode hold repair on the routed database and old guides for the clock nets; no clock leaf sizing,-0.134,-0.198,0.098,0,0,,
+eco-9,347928a,trial: eco-8 with diodes only in the antenna repair (not in the flow; antenna nets 141 but slew misses 1296),-0.105,-0.110,0.051,0,0,,
+signoff-7,347928a,full sign-off with the ECO stage of eco-8,-0.134,-0.198,0.013,0,0,896580,102724

@@ -12,8 +12,8 @@ in sky130hd with `core_clk` at 83.3 MHz (12.0 ns), eight
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows met2 to met5 of the routed GDS of the sixth full pass (run
-`signoff-6`, made by `flow/scripts/gds_picture.py`): the lanes, capture and
+The picture shows met2 to met5 of the routed GDS of the seventh full pass (run
+`signoff-7`, made by `flow/scripts/gds_picture.py`): the lanes, capture and
 the estimator in their regions of the west strip, the engines filling the two
 channels between the three rows of macros, `soft_out` in the ninth slot, and
 the met4 and met5 power straps. The placement of the
@@ -25,19 +25,20 @@ The design is **not signed off**. The RTL, the testbench, the reference model
 and the flow from synthesis through clock trees, routing, repair, the ECO
 stage on the routed database, fill and GDS are in place at full size, with the
 hand-off views and integration notes. The last full sign-off is run
-`signoff-6` (the working checkout of commit `ca17fa4`, which holds its flow),
-whose verdict is SIGNOFF OPEN: 25 checks pass, among them LVS, DRC and
-routing, and the four that fail (antenna, slack, clocks, electrical) are on
-the pending list. The sixth pass changed only the ECO stage (run `eco-5`).
-The stage now removes the earlier stages' diodes before it routes again,
-repairs antennas on its own global routes in three rounds, resizes slow
-clock leaves and repairs setup with more margin. Against `signoff-5`, the
-antenna nets went from 363 to 265 and the capacitance misses from 9 to 4.
-Setup (-0.17 ns against -0.13 ns on the same rotator endpoints), test-mode
-hold (-0.09 ns against -0.06 ns) and the slew count (595 against 362, most
-of the rise in diode pins) are worse, and `runs/signoff-6.rst` gives the
-causes. Each figure below names its run, and `runs/table.csv` gives the
-commit each run was made from.
+`signoff-7` (commit `347928a`, which holds its flow), whose verdict is SIGNOFF
+OPEN: 25 checks pass, among them LVS, DRC and routing, and the four that fail
+(antenna, slack, clocks, electrical) are on the pending list. The seventh
+pass changed only the ECO stage (run `eco-8`). Two sessions ahead of it now
+repair hold in shift and in capture on the routed wires, the stage gives the
+clock nets that it leaves alone their old route guides, so that the reroute
+keeps `core_clk`'s trunk, and the clock leaf sizing is gone. Against
+`signoff-6`, shift and capture hold now pass at every corner, and the slack
+check fails on func setup alone (-0.13 ns on 2 rotator endpoints against
+-0.17 ns on 3). The slew misses at the slow corner went from 595 to 501.
+Antenna nets (273 against 265), capacitance misses (9 against 4) and
+core_clk's skew at the fast corner (0.61 ns against 0.60 ns) are slightly
+worse, and `runs/signoff-7.rst` gives the figures. Each figure below names
+its run, and `runs/table.csv` gives the commit each run was made from.
 
 **RTL freeze** is declared at commit `06151ad`, and every run from `place-4`
 on is made from the frozen RTL. Later RTL changes need a reason from a report,
@@ -51,35 +52,36 @@ a review or a failing test.
 | Mutants, control logic | 14 of 20 | 19 of 20 | `bench-2` |
 | Coverage, lines and branches | the command's bars | 99.76% and 99.76%, pass | `bench-2` |
 | Cells | the sign-off size bound, 1.5 x 70,000 logic cells | 102,732 at synthesis of the frozen RTL, size check passes | `place-4` |
-| Outline goals | die at most 6,450,000 um2, width over height 1.48 to 1.52 | die 3,103.8 x 2,075.2 um, 6,440,944 um2, 1.4957 | `signoff-6` |
-| Outline | 1.5:1 at 46% | core 3,085.2 x 2,053.6 um (1.502:1) at 46.12% | floorplan rules, `signoff-6` |
-| Unit regions | every unit in its region | 6 of 6 regions hold all their cells, the buffer pool's read muxes with engine 0 | floorplan rules, `signoff-6` |
+| Outline goals | die at most 6,450,000 um2, width over height 1.48 to 1.52 | die 3,103.8 x 2,075.2 um, 6,440,944 um2, 1.4957 | `signoff-7` |
+| Outline | 1.5:1 at 46% | core 3,085.2 x 2,053.6 um (1.502:1) at 46.12% | floorplan rules, `signoff-7` |
+| Unit regions | every unit in its region | 6 of 6 regions hold all their cells, the buffer pool's read muxes with engine 0 | floorplan rules, `signoff-7` |
 | Setup at placement, ss_100C_1v60, ideal clocks | core_clk WNS no worse than -0.6 ns | +0.09 ns, TNS 0 | `place-6` |
 | core_clk insertion, ss_100C_1v60 | 3.5 ns | 5.37 ns at best over three trees (missed) | `cts-2` |
 | core_clk skew and insertion, ss / ff, placement parasitics | 0.6 ns and 3.5 ns | 1.44 / 0.57 ns and 5.38 / 2.16 ns (1.79 ns and 5.36 ns at ss in `cts-3`) | `cts-4` |
-| Lane clock insertion, final database, ss / ff | 3.0 ns | at most 2.88 / 1.08 ns | `signoff-6` clock report |
-| axi_clk mean insertion against core_clk's, final database, ss / ff | within 0.3 ns | 0.222 / 0.126 ns | `signoff-6` clock report |
+| Lane clock insertion, final database, ss / ff | 3.0 ns | at most 2.87 / 1.08 ns | `signoff-7` clock report |
+| axi_clk mean insertion against core_clk's, final database, ss / ff | within 0.3 ns | 0.064 / 0.069 ns | `signoff-7` clock report |
 | Register clock pins over 0.2 ns of slew at ss, placement parasitics | none over 150 ps at tt | 425, worst 0.31 ns (4,896 with gate copies of ten) | `cts-4` |
 | Test-mode hold after repair, placement parasitics | 0 | capture +0.04 ns at the crossings before their extra 0.4 ns margin, crossing bound -0.09 ns | `cts-4` |
 | Global-route overflow | 0 | 0 after 40 extra rounds (711 and 15 edges in trials with 60 um gaps in `place-6`) | `route-7` |
 | Setup and hold on global-route parasitics | 0 | -1.30 ns (TNS -72.3 ns) before repair, -0.06 ns and +0.10 ns after | `route-7` |
 | Detailed routing | 0 violations | 0 after 13 iterations | `route-7` |
-| ECO stage on the routed database | routes after its repair | routes, 0 violations; setup -0.23 to -0.17 ns, antenna nets 367 to 265, capacitance misses 42 to 4, slew misses 670 to 599 | `eco-5` |
-| Full sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; antenna, slack, clocks and electrical open | `signoff-6` |
-| LVS and DRC | clean | clean (89,159 m1.2 markers in `signoff-1`) | `signoff-6` |
-| Setup, func, ss_100C_1v60, extracted | 0 | -0.17 ns on 3 endpoints in engine 1's complex rotator, 0.43 ns in all (missed) | `signoff-6` |
-| Hold, func, every corner | 0 | pass | `signoff-6` |
-| Hold, shift and capture, tt / ff | 0 | -0.087 ns / -0.091 ns on up to 3 lane-to-core endpoints, pass at ss (missed) | `signoff-6` |
-| Slew and capacitance, ss_100C_1v60 | 1.0 ns and Liberty's | 595 and 4 misses, worst 2.49 ns, 439 of the slew misses at diode pins in the ECO stage's count (missed) | `signoff-6` |
-| Clock-pin slew at tt, port skew func / test | 150 ps, 0.5 ns / 1.5 ns | 257 pins up to 0.27 ns, 0.78 ns / 1.99 ns (missed) | `signoff-6` |
-| Antennas | none | 265 nets (363 in `signoff-5`) (missed) | `signoff-6` |
-| Static IR drop, power | 3% | 0.56%, 208.2 mW | `signoff-6` |
-| core_clk insertion and skew, final database, ss / ff | 3.5 ns and 0.6 ns | 5.96 / 2.18 ns and 1.73 / 0.60 ns (missed at ss) | `signoff-6` clock report |
-| Gray buses, both corners | 1.0 ns spread, 6.0 ns longest bit | pass, widest 0.85 ns, longest 4.89 ns | `signoff-6` Gray-bus report |
-| Shift simulation (12 chains), four-state reset simulation | pass | pass on the final netlist | `signoff-6` |
+| Test-mode hold repair on the routed database, ff | 0 | shift -0.034 to +0.081 ns, capture +0.101 ns | `eco-8` |
+| ECO stage on the routed database | routes after its repair | routes, 0 violations; setup -0.23 to -0.13 ns, antenna nets 367 to 273, capacitance misses 42 to 9, slew misses 670 to 501; 2,413 of 2,651 clock nets keep their guides | `eco-8` |
+| Full sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; antenna, slack, clocks and electrical open | `signoff-7` |
+| LVS and DRC | clean | clean (89,159 m1.2 markers in `signoff-1`) | `signoff-7` |
+| Setup, func, ss_100C_1v60, extracted | 0 | -0.13 ns on 2 rotator endpoints, 0.20 ns in all (missed) | `signoff-7` |
+| Hold, func, every corner | 0 | pass | `signoff-7` |
+| Hold, shift and capture, tt / ff | 0 | +0.068 ns / +0.013 ns, pass at every corner | `signoff-7` |
+| Slew and capacitance, ss_100C_1v60 | 1.0 ns and Liberty's | 501 and 9 misses, worst 2.51 ns, 385 of the slew misses at diode pins (missed) | `signoff-7` |
+| Clock-pin slew at tt, port skew func / test | 150 ps, 0.5 ns / 1.5 ns | 262 pins up to 0.26 ns, 0.80 ns / 1.87 ns (missed) | `signoff-7` |
+| Antennas | none | 273 nets (265 in `signoff-6`; 141 in a trial with diodes only, `eco-9`) (missed) | `signoff-7` |
+| Static IR drop, power | 3% | 0.56%, 207.3 mW | `signoff-7` |
+| core_clk insertion and skew, final database, ss / ff | 3.5 ns and 0.6 ns | 5.91 / 2.16 ns and 1.76 / 0.61 ns (missed, skew at ff by 0.01 ns) | `signoff-7` clock report |
+| Gray buses, both corners | 1.0 ns spread, 6.0 ns longest bit | pass, widest 0.82 ns, longest 4.88 ns | `signoff-7` Gray-bus report |
+| Shift simulation (12 chains), four-state reset simulation | pass | pass on the final netlist | `signoff-7` |
 | rtl check on the frozen RTL | pass | 7 of 8 items pass, and the eighth only asks to remove the pending row | clock-tree database of `cts-3` |
 | Crossings and structure in func, shift and capture | pass | pass | clock-tree database of `cts-3` |
-| Scan enable settling, final database, ss / ff | 20 ns | 9.20 / 3.31 ns | `signoff-6` |
+| Scan enable settling, final database, ss / ff | 20 ns | 9.05 / 3.26 ns | `signoff-7` |
 
 The figures of the first full pass (run `signoff-1`, RTL before the freeze)
 are in `runs/signoff-1.rst`.
@@ -96,13 +98,15 @@ Closed in this state:
   floorplan with unit regions, scan, power grid cut at the macros, taps,
   placement, stitching, repair, clock trees with a designed trunk, hold repair
   in shift and in capture, global routing, repair on global-route parasitics,
-  detailed routing with antenna repair, an ECO stage on the routed database
-  that rebuilds buffer chains at failing setup endpoints as trees, repairs on
-  extracted parasitics, places fresh diodes and routes the design again (run
-  `eco-5`), fill and GDS.
+  detailed routing with antenna repair, test-mode hold repair on the routed
+  wires, an ECO stage on the routed database that rebuilds buffer chains at
+  failing setup endpoints as trees, repairs on extracted parasitics, places
+  fresh diodes and routes the design again with the clock nets on their old
+  guides (run `eco-8`), fill and GDS.
+- Hold in all three modes at every corner (run `signoff-7`).
 - The hand-off views (`make views`), each read back by the tool that uses it,
   with the pin order and the integration notes (`doc/integration.rst`). They
-  were last built and read back from the final database of run `signoff-6`,
+  were last built and read back from the final database of run `signoff-7`,
   and the integration notes give that run's figures.
 - The sign-off configuration's modes, crossings, structure allowances and
   SRAM pin limits.
@@ -113,44 +117,41 @@ Closed in this state:
 - The third design review of the plan's changes, with the run that covers
   each case (`doc/design_review.rst`).
 
-Open, each with a row in `signoff/pending`, figures from `signoff-6`:
+Open, each with a row in `signoff/pending`, figures from `signoff-7`:
 
-- Setup, slew and capacitance on the routed database: func setup -0.17 ns at
-  the slow corner on 3 endpoints in engine 1's complex rotator, a path of 26
-  cells whose capture clock arrives 0.67 ns before its launch clock, and 595
-  slew and 4 capacitance misses (worst 2.49 ns). Most slew misses are diode
+- Setup on the routed database: func setup -0.13 ns at the slow corner on 2
+  endpoints in the engines' complex rotators, a path of 26 cells from
+  `state[3]`. Its launch and capture registers hang on the two halves of
+  `core_clk`'s tree, so the late and early derates on about 3.3 ns of
+  unshared tree put the capture clock 0.44 ns ahead of the launch clock, and
+  setup repair cannot shorten the path further. The SRAM read paths keep
+  0.69 ns or more (`runs/excerpts/signoff-7-worst-paths.txt`).
+- Slew and capacitance: 501 slew and 9 capacitance misses at the slow corner
+  (worst 2.51 ns, 625 fF against 586 fF). 385 of the slew misses are diode
   pins on long nets of the buffer pool, many of them routed around a row of
   SRAMs, which repair cannot see, since it buffers along the Steiner tree of
-  the pins. The ECO stage estimates the nets that it changes from placement
-  and routes every net again, so some repaired nets come back over the limit
-  on the next extraction. It also routes the clock nets again with the
-  signal nets, and in a trial without the leaf sizing (run `eco-7`) the
-  reroute took `core_clk`'s trunk 2,600 um the long way round, so the whole
-  tree arrived 0.9 ns late and 125 `axi_clk` to `core_clk` paths missed
-  hold. The SRAM read paths keep 0.28 ns or more
-  (`runs/excerpts/signoff-6-worst-paths.txt`).
-- `core_clk` insertion and skew at the slow corner: 5.96 ns and 1.73 ns on
-  the final database, against 3.5 ns and 0.6 ns. At the fast corner both pass
-  (2.18 ns and 0.60 ns). Three trees were built and the best reached 5.37 ns
-  on placement parasitics (run `cts-2`), because the tree builder's lower
-  levels drive up to 0.57 pF at 0.6 ns to 0.8 ns a stage. A fourth tree with
-  split last-level nets (run `cts-4`, the tree of this pass) cut the skew and
-  left the insertion at 5.38 ns.
-- The test clock's port skew, 1.99 ns against 1.5 ns, follows from that
+  the pins.
+- `core_clk` insertion and skew: 5.91 ns and 1.76 ns at the slow corner on the
+  final database, against 3.5 ns and 0.6 ns, and 0.61 ns of skew at the fast
+  corner. Three trees were built and the best reached 5.37 ns on placement
+  parasitics (run `cts-2`), because the tree builder's lower levels drive up
+  to 0.57 pF at 0.6 ns to 0.8 ns a stage. A fourth tree with split last-level
+  nets (run `cts-4`, the tree of this pass) cut the skew and left the
+  insertion at 5.38 ns.
+- The test clock's port skew, 1.87 ns against 1.5 ns, follows from that
   insertion: the lane trees may not pass 3.0 ns, and `core_clk`'s port
-  registers arrive near 4.5 ns at the slow corner. Test-mode hold passes at
-  the slow corner and misses by 0.09 ns at the typical and fast corners on
-  lane-to-core paths into `u_lane_align`'s head registers. The flow repairs
-  hold in the test modes only before routing.
-- Clock-pin slew: 257 pins over 150 ps at the typical corner, worst 0.27 ns.
-  Resizing 98 leaves in the ECO stage removed 8 of them. `core_clk`'s port
-  skew is 0.78 ns against 0.5 ns, where `soft_out`'s registers sit on leaves
-  1.1 ns apart. Moving them to new leaves broke `soft_ready`'s input setup
-  by 1.39 ns (run `eco-6`) and is not in the flow.
-- Antennas: 265 nets, after three rounds at the ECO stage's own global
-  routes left 44. The rest come from the difference between global and
-  detailed routes. No round runs after detailed routing, since one round in
-  run `eco-4` left the router at 714 violations after 55 minutes.
+  registers arrive near 4.4 ns at the slow corner.
+- Clock-pin slew: 262 pins over 150 ps at the typical corner, worst 0.26 ns.
+  `core_clk`'s port skew is 0.80 ns against 0.5 ns, where `soft_out`'s
+  registers sit on leaves 1.1 ns apart. Moving them to new leaves broke
+  `soft_ready`'s input setup by 1.39 ns (run `eco-6`) and is not in the flow.
+- Antennas: 273 nets, after three rounds at the ECO stage's own global
+  routes left 47. About half come from jumpers that the global router plans
+  and the detailed router does not keep: a trial with diodes only (run
+  `eco-9`) left 141 nets, but its 14,518 diodes loaded the long nets and
+  raised the slew misses to 1,296, so it is not in the flow. No round runs
+  after detailed routing, since one round in run `eco-4` left the router at
+  714 violations after 55 minutes.
 - Release 1.0 waits for SIGNOFF PASS.
 
 Noticed and left alone: synthesis merged the six pages' write-data and
