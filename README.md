@@ -125,7 +125,12 @@ Open, each with a row in `signoff/pending`, figures from `signoff-7`:
   `core_clk`'s tree, so the late and early derates on about 3.3 ns of
   unshared tree put the capture clock 0.44 ns ahead of the launch clock, and
   setup repair cannot shorten the path further. The SRAM read paths keep
-  0.69 ns or more (`runs/excerpts/signoff-7-worst-paths.txt`).
+  0.69 ns or more (`runs/excerpts/signoff-7-worst-paths.txt`). A trial that
+  delayed the capture registers' clock gate copies (run `eco-10`) could not
+  be judged: its antenna repair gave an upper net of `core_clk`'s tree a
+  diode, so the net lost its old guides, took a long route and clocked one
+  branch of the tree 0.9 ns late. The ECO stage of `signoff-7` is open to
+  the same hazard, which it escaped there.
 - Slew and capacitance: 501 slew and 9 capacitance misses at the slow corner
   (worst 2.51 ns, 625 fF against 586 fF). 385 of the slew misses are diode
   pins on long nets of the buffer pool, many of them routed around a row of
