@@ -259,15 +259,20 @@ step_done "Hold repair" $start
 
 # Remove the antenna diodes of the earlier stages
 # They sit where the old routes needed them, and the global router's antenna repair does not add diodes to a net that has some (GRT-0243), so the new routes' antennas on 106 such nets stayed (run eco-4). The repair below places diodes for the new routes.
+# The clock nets' diodes are recorded, to be put back with the clock nets' old guides.
 set start [clock seconds]
 set removed_diodes 0
+set clock_diodes [dict create]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
-        odb::dbInst_destroy $inst
-        incr removed_diodes
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} continue
+    set net [[$inst findITerm DIODE] getNet]
+    if {$net ne "NULL" && [dict exists $clock_guides [$net getName]]} {
+        dict lappend clock_diodes [$net getName] [list [$inst getName] {*}[$inst getLocation] [$inst getOrient]]
     }
+    odb::dbInst_destroy $inst
+    incr removed_diodes
 }
-utl::info FLW 719 "$removed_diodes antenna diodes removed"
+utl::info FLW 719 "$removed_diodes antenna diodes removed, [dict size $clock_diodes] clock nets had some"
 step_done "Diode removal" $start
 
 # Legalize the new and resized cells only
@@ -368,8 +373,8 @@ set antennas_global [check_antennas]
 utl::info FLW 720 "$antennas_global nets break an antenna rule on the global routes"
 step_done "Antenna repair on global routes" $start
 
-# Give each clock net whose pins the stage left alone its old guides
-# Diode pins do not count, since every diode was removed above. A clock net that the antenna repair gave a diode keeps its new guides, because the old ones may miss the diode. Keeping the diodes on the clock nets instead stopped the antenna repair with a crash in its diode placement (a first run of this stage).
+# Give each clock net whose pins the stage left alone its old guides and its old diodes
+# Keeping the clock nets' diodes through the antenna repair stopped that repair with a crash in its diode placement (a first run of this stage), so they were removed above. A clock net that kept its cells takes back its old diodes at their old places, in place of any that the repair gave it for its new global route, since its detailed route follows the old guides. Without that, the 27 clock nets with diodes took new routes, and one level of core_clk's tree took 1.31 ns (run eco-10).
 proc without_diodes {pins} {
     return [lsearch -all -inline -not -glob $pins */DIODE]
 }
@@ -378,12 +383,15 @@ set moved_cells [dict create]
 foreach inst $changed_cells {
     dict set moved_cells [$inst getName] 1
 }
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 set restored 0
+set restored_diodes 0
+set old_diodes [dict create]
 set pins_now [net_pins $block]
 foreach name [dict keys $clock_guides] {
     if {![dict exists $pins_now $name]} continue
-    set pins [dict get $pins_now $name]
-    if {$pins ne [without_diodes $pins] || $pins ne [without_diodes [dict get $pins_before $name]]} continue
+    set pins [without_diodes [dict get $pins_now $name]]
+    if {$pins ne [without_diodes [dict get $pins_before $name]]} continue
     set moved 0
     foreach pin $pins {
         if {[dict exists $moved_cells [file dirname $pin]]} {
@@ -391,6 +399,29 @@ foreach name [dict keys $clock_guides] {
         }
     }
     if {$moved} continue
+
+    # Swap the repair's diodes on this net for the old ones
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "DIODE"} {
+            odb::dbInst_destroy [$iterm getInst]
+        }
+    }
+    if {[dict exists $clock_diodes $name]} {
+        foreach record [dict get $clock_diodes $name] {
+            lassign $record diode_name x y orient
+            if {[$block findInst $diode_name] ne "NULL"} {
+                set diode_name ${diode_name}_clock
+            }
+            set diode [odb::dbInst_create $block $diode_master $diode_name]
+            $diode setOrient $orient
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+            [$diode findITerm DIODE] connect $net
+            dict set old_diodes $diode_name 1
+            incr restored_diodes
+        }
+    }
     set net [$block findNet $name]
     foreach guide [$net getGuides] {
         odb::dbGuide_destroy $guide
@@ -403,7 +434,23 @@ foreach name [dict keys $clock_guides] {
     }
     incr restored
 }
-utl::info FLW 722 "$restored of [dict size $clock_guides] clock nets take their old guides"
+global_connect
+utl::info FLW 722 "$restored of [dict size $clock_guides] clock nets take their old guides, with $restored_diodes old diodes"
+
+# Legalize the old diodes only
+# A cell placed since may stand where a diode stood, so the legalizer may move a diode by a few sites.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $old_diodes [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 step_done "Clock guide restore" $start
 
 # Route in detail as the detailed routing stage does
