@@ -40,6 +40,12 @@ core_clk's skew at the fast corner (0.61 ns against 0.60 ns) are slightly
 worse, and `runs/signoff-7.rst` gives the figures. Each figure below names
 its run, and `runs/table.csv` gives the commit each run was made from.
 
+Since `signoff-7`, commit `3a602f1` changed the ECO stage once more: it gives
+the clock nets back their old diodes with their old guides, so that its
+antenna repair can no longer move a clock net (run `eco-11`, setup -0.11 ns
+on 2 endpoints at the stage's own extraction). No full sign-off has run on
+that layout yet, and every figure below still comes from `signoff-7`.
+
 **RTL freeze** is declared at commit `06151ad`, and every run from `place-4`
 on is made from the frozen RTL. Later RTL changes need a reason from a report,
 a review or a failing test.
@@ -66,6 +72,7 @@ a review or a failing test.
 | Setup and hold on global-route parasitics | 0 | -1.30 ns (TNS -72.3 ns) before repair, -0.06 ns and +0.10 ns after | `route-7` |
 | Detailed routing | 0 violations | 0 after 13 iterations | `route-7` |
 | Test-mode hold repair on the routed database, ff | 0 | shift -0.034 to +0.081 ns, capture +0.101 ns | `eco-8` |
+| ECO stage with the clock nets' old diodes, not yet signed off | routes after its repair | routes, 0 violations; setup -0.11 ns, slew misses 498, capacitance misses 8, antenna nets 285; 2,465 of 2,651 clock nets keep their guides | `eco-11` |
 | ECO stage on the routed database | routes after its repair | routes, 0 violations; setup -0.23 to -0.13 ns, antenna nets 367 to 273, capacitance misses 42 to 9, slew misses 670 to 501; 2,413 of 2,651 clock nets keep their guides | `eco-8` |
 | Full sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; antenna, slack, clocks and electrical open | `signoff-7` |
 | LVS and DRC | clean | clean (89,159 m1.2 markers in `signoff-1`) | `signoff-7` |
@@ -129,8 +136,9 @@ Open, each with a row in `signoff/pending`, figures from `signoff-7`:
   delayed the capture registers' clock gate copies (run `eco-10`) could not
   be judged: its antenna repair gave an upper net of `core_clk`'s tree a
   diode, so the net lost its old guides, took a long route and clocked one
-  branch of the tree 0.9 ns late. The ECO stage of `signoff-7` is open to
-  the same hazard, which it escaped there.
+  branch of the tree 0.9 ns late. The ECO stage of `signoff-7` was open to
+  the same hazard, which it escaped there, and the stage of commit `3a602f1`
+  closes it (run `eco-11`).
 - Slew and capacitance: 501 slew and 9 capacitance misses at the slow corner
   (worst 2.51 ns, 625 fF against 586 fF). 385 of the slew misses are diode
   pins on long nets of the buffer pool, many of them routed around a row of
