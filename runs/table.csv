@@ -35,3 +35,4 @@ eco-9,347928a,trial: eco-8 with diodes only in the antenna repair (not in the fl
 signoff-7,347928a,full sign-off with the ECO stage of eco-8,-0.134,-0.198,0.013,0,0,896580,102724
 eco-10,347928a,trial: eco-8 with delayed capture clock gates at failing setup endpoints (not in the flow; a clock net rerouted after an antenna diode made setup -0.62 ns),-0.617,-4.130,-0.161,0,0,,
 eco-11,3a602f1,ECO stage gives clock nets back their old diodes with their old guides,-0.111,-0.160,0.095,0,0,,
+signoff-8,120abf7,full sign-off with the ECO stage of eco-11,-0.111,-0.160,-0.003,0,0,896455,102724
