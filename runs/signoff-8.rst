@@ -79,9 +79,7 @@ the clock report passes at the fast corner again. The two setup misses are
 still the rotator endpoints of ``runs/eco-8.rst``, now led by engine 0's.
 
 Worse: one lane-to-core path of the test modes misses hold by 0.003 ns at
-ff_n40C_1v95 in shift and in capture. The test-mode repair ahead of the ECO
-stage left it at 0.101 ns, and the ECO stage's reroute then took 0.104 ns
-from it:
+ff_n40C_1v95 in shift and in capture:
 
 .. code-block:: text
 
@@ -92,6 +90,15 @@ from it:
         1.7607 ^ u_lane_align/g_lane[0].head_register[8]$_DFF_P_/CLK
         1.7711   data required time
        -0.0032   slack (VIOLATED)
+
+On the database ahead of the ECO stage, with that stage's own extraction,
+the same path met hold by 0.333 ns through a hold buffer,
+``u_lane_align/hold6810`` (``dlygate4sd3_1``, 0.35 ns), which the test-mode
+repair had placed. The ECO stage's database no longer holds that cell. The
+stage times func only, where this crossing has its bound and no hold check,
+and its only buffer removals are the chain rebuild's, which takes plain
+buffers, and setup repair's (2 buffers in run ``eco-11``), so setup repair
+most likely removed it.
 
 A stage after the ECO stage that repaired this path and routed only the
 nets it changed was tried on this database: its hold repair added one

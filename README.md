@@ -128,8 +128,9 @@ Open, each with a row in `signoff/pending`, figures from `signoff-8`:
   be judged, because its antenna repair moved a net of `core_clk`'s tree, a
   hazard that the ECO stage of commit `3a602f1` closes (run `eco-11`).
 - Hold in shift and capture: one lane-to-core path misses by 0.003 ns at the
-  fast corner. The test-mode repair ahead of the ECO stage left it at
-  0.101 ns, and the ECO stage's reroute took 0.104 ns from it.
+  fast corner. The test-mode repair ahead of the ECO stage had given it a
+  hold buffer of 0.35 ns, which the ECO stage then removed, since func times
+  this crossing for its bound only.
 - Slew and capacitance: 498 slew and 8 capacitance misses at the slow corner
   (worst 2.58 ns, 624 fF against 586 fF). Most of the slew misses are diode
   pins on long nets of the buffer pool. Nets between the two logic channels
