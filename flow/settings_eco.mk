@@ -35,6 +35,15 @@ export ECO_CHAIN_MAX_LOADS = 1000
 export ECO_CHAIN_FANOUT = 12
 export ECO_CHAIN_BUFFER = sky130_fd_sc_hd__buf_8
 
+# Clock gate copies of failing setup endpoints delayed by one buffer, where the paths that their registers launch keep this much setup slack, in ns
+export ECO_SKEW_LAUNCH_SLACK = 0.6
+export ECO_SKEW_BUFFER = sky130_fd_sc_hd__clkbuf_2
+
+# Repeaters along the routes of nets over the slew limit, one for each whole spacing of route in um, kept this far off the macros in um
+export ECO_ROUTE_REPEATER_SPACING = 900
+export ECO_ROUTE_REPEATER_CLEARANCE = 10
+export ECO_ROUTE_REPEATER = sky130_fd_sc_hd__buf_8
+
 # Hold margin of the test-mode repair on the routed database, in ns
 # That repair works on extracted parasitics, and the stage's reroute then moves each net's delay by some tens of picoseconds.
 export ECO_TEST_HOLD_MARGIN = 0.1

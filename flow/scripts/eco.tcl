@@ -6,7 +6,7 @@ source $::env(FLOW_SCRIPTS)/clock_nets.tcl
 
 # Stop early if a setting is missing
 foreach setting {ECO_SLOW_RULES ECO_FAST_RULES ECO_CUT_RESISTANCE ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_REPAIR_TNS
-        ECO_ANTENNA_ROUNDS ECO_ANTENNA_MARGIN ECO_GRT_ANTENNA_ITERATIONS ECO_GRT_ANTENNA_MARGIN ECO_CHAIN_MIN_BUFFERS ECO_CHAIN_MAX_LOADS ECO_CHAIN_FANOUT ECO_CHAIN_BUFFER
+        ECO_ANTENNA_ROUNDS ECO_ANTENNA_MARGIN ECO_GRT_ANTENNA_ITERATIONS ECO_GRT_ANTENNA_MARGIN ECO_CHAIN_MIN_BUFFERS ECO_CHAIN_MAX_LOADS ECO_CHAIN_FANOUT ECO_CHAIN_BUFFER ECO_SKEW_LAUNCH_SLACK ECO_SKEW_BUFFER ECO_ROUTE_REPEATER_SPACING ECO_ROUTE_REPEATER_CLEARANCE ECO_ROUTE_REPEATER
         HOLD_SLACK_MARGIN DETAILED_ROUTE_END_ITERATION} {
     if {![info exists ::env($setting)]} {
         utl::error FLW 710 "$setting is not set, see flow/settings_eco.mk"
@@ -235,6 +235,358 @@ dict for {root_name length} $chains {
 utl::info FLW 715 "$tree_buffers tree buffers added"
 step_done "Chain rebuild" $start
 
+# Buffer the long detours of routed nets
+# Nets between the two logic channels cross a macro row, and their routes ran up to 2,800 um around it for 460 um between the pins (run eco-11). Their loads saw up to 2.6 ns of slew, while slew repair, which buffers along the Steiner tree of the pins, saw short nets and put its buffers over the macros. Each such net gets repeaters along the tree of its old route, off the macros.
+set start [clock seconds]
+
+# Read the pins over the slew limit from the report before repair
+# The report must hold every pin that the count gives, or the step stops.
+set report_name $::env(REPORTS_DIR)/eco_electrical_before.rpt
+set report_file [open $report_name]
+set section ""
+set slew_pins {}
+foreach line [split [read $report_file] "\n"] {
+    if {$line eq "max slew" || $line eq "max capacitance"} {
+        set section $line
+        continue
+    }
+    if {$section eq "max slew" && [regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin_name]} {
+        lappend slew_pins $pin_name
+    }
+}
+close $report_file
+if {[llength $slew_pins] != [dict get $before slew_pins]} {
+    utl::error FLW 735 "[llength $slew_pins] slew pins read from $report_name, [dict get $before slew_pins] counted"
+}
+
+# Find their nets, once each
+set slew_nets [dict create]
+set unknown_pins 0
+foreach pin_name $slew_pins {
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    }
+    if {[llength $pin] != 1} {
+        incr unknown_pins
+        continue
+    }
+    set net [get_nets -of_objects $pin]
+    dict set slew_nets [[sta::sta_to_db_net $net] getName] $net
+}
+utl::info FLW 736 "[dict size $slew_nets] nets over the slew limit, $unknown_pins report pins not found"
+
+# Collect the macros' outlines, widened by a clearance
+set clearance [expr {$::env(ECO_ROUTE_REPEATER_CLEARANCE) * $dbu}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+            [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+    }
+}
+proc over_macro {x y boxes} {
+    foreach box $boxes {
+        lassign $box x_min y_min x_max y_max
+        if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Build the graph of a net's routed wire
+# The detailed router writes each segment as a path of its own, so the segments are joined where their points meet or share a pin, and a segment is split where another one ends on it.
+proc wire_graph {db_net} {
+    set segments {}
+    set points [dict create]
+    set iterator [odb::dbWirePathItr]
+    $iterator begin [$db_net getWire]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    while {[$iterator getNextPath $path]} {
+        set point [odb::dbWirePath_point_get $path]
+        set x [$point getX]
+        set y [$point getY]
+        dict set points "$x $y" 1
+        while {[$iterator getNextShape $path_shape]} {
+            set point [odb::dbWirePathShape_point_get $path_shape]
+            set next_x [$point getX]
+            set next_y [$point getY]
+            dict set points "$next_x $next_y" 1
+            if {$next_x != $x || $next_y != $y} {
+                lappend segments [list $x $y $next_x $next_y]
+            }
+            set x $next_x
+            set y $next_y
+        }
+    }
+
+    # Join the points along each segment
+    set edges [dict create]
+    foreach segment $segments {
+        lassign $segment x1 y1 x2 y2
+        set on_segment {}
+        dict for {point unused} $points {
+            lassign $point x y
+            if {$x >= min($x1, $x2) && $x <= max($x1, $x2) && $y >= min($y1, $y2) && $y <= max($y1, $y2)} {
+                lappend on_segment [list $x $y [expr {abs($x - $x1) + abs($y - $y1)}]]
+            }
+        }
+        set on_segment [lsort -integer -index 2 $on_segment]
+        for {set index 1} {$index < [llength $on_segment]} {incr index} {
+            lassign [lindex $on_segment [expr {$index - 1}]] xa ya
+            lassign [lindex $on_segment $index] xb yb
+            set length [expr {abs($xb - $xa) + abs($yb - $ya)}]
+            dict lappend edges "$xa $ya" [list "$xb $yb" $length]
+            dict lappend edges "$xb $yb" [list "$xa $ya" $length]
+        }
+    }
+
+    # Join the points on each pin, since a route may leave a pin at another place than it enters
+    foreach iterm [$db_net getITerms] {
+        set box [$iterm getBBox]
+        set on_pin {}
+        dict for {point unused} $edges {
+            lassign $point x y
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                lappend on_pin $point
+            }
+        }
+        foreach first [lrange $on_pin 0 end-1] second [lrange $on_pin 1 end] {
+            dict lappend edges $first [list $second 0]
+            dict lappend edges $second [list $first 0]
+        }
+    }
+    return $edges
+}
+
+# Find the graph's point nearest to a place
+proc nearest_point {edges x y} {
+    set nearest ""
+    set nearest_distance 0
+    dict for {point unused} $edges {
+        lassign $point point_x point_y
+        set distance [expr {abs($point_x - $x) + abs($point_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $point
+            set nearest_distance $distance
+        }
+    }
+    return $nearest
+}
+
+# Find the shortest routed distance from the source to every point, and each point's parent
+proc route_tree {edges source} {
+    set distance [dict create $source 0]
+    set parent [dict create]
+    set open [dict create $source 0]
+    set done [dict create]
+    while {[dict size $open] > 0} {
+        set best ""
+        dict for {point length} $open {
+            if {$best eq "" || $length < $best_length} {
+                set best $point
+                set best_length $length
+            }
+        }
+        dict unset open $best
+        dict set done $best 1
+        foreach edge [dict get $edges $best] {
+            lassign $edge neighbour length
+            if {[dict exists $done $neighbour]} continue
+            set through [expr {$best_length + $length}]
+            if {![dict exists $distance $neighbour] || $through < [dict get $distance $neighbour]} {
+                dict set distance $neighbour $through
+                dict set parent $neighbour $best
+                dict set open $neighbour $through
+            }
+        }
+    }
+    return [list $distance $parent]
+}
+
+# Find the point at a distance along the tree path from the source to a point
+proc point_on_path {distance parent point at} {
+    while {[dict exists $parent $point]} {
+        set upper [dict get $parent $point]
+        set upper_distance [dict get $distance $upper]
+        if {$at >= $upper_distance} {
+            lassign $upper x1 y1
+            lassign $point x2 y2
+            set span [expr {[dict get $distance $point] - $upper_distance}]
+            set share [expr {$span > 0 ? double($at - $upper_distance) / $span : 0.0}]
+            return [list [expr {round($x1 + $share * ($x2 - $x1))}] [expr {round($y1 + $share * ($y2 - $y1))}]]
+        }
+        set point $upper
+    }
+    return $point
+}
+
+# Tell whether a point lies in the subtree below another
+proc below {parent point top} {
+    while 1 {
+        if {$point eq $top} {
+            return 1
+        }
+        if {![dict exists $parent $point]} {
+            return 0
+        }
+        set point [dict get $parent $point]
+    }
+}
+
+# Place repeaters on each net's routed tree, from the loads back to the driver
+# A repeater stands wherever the route from the driver passes a whole multiple of the spacing, and it drives every load, or later repeater, below that place on the tree.
+set spacing [expr {$::env(ECO_ROUTE_REPEATER_SPACING) * $dbu}]
+set step [expr {10 * $dbu}]
+set route_repeaters 0
+set repeated_nets 0
+dict for {name net} $slew_nets {
+    set db_net [sta::sta_to_db_net $net]
+    if {[dict exists $clock_guides $name]} continue
+    set driver [$db_net getFirstOutput]
+    if {$driver eq "NULL" || [$db_net getWire] eq "NULL"} {
+        utl::info FLW 737 "$name: no driving cell or no wire, left to slew repair"
+        continue
+    }
+    set edges [wire_graph $db_net]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set source [nearest_point $edges $driver_x $driver_y]
+    lassign [route_tree $edges $source] distance parent
+
+    # Place each load on the tree
+    set pending [dict create]
+    set farthest 0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq "sky130_fd_sc_hd__diode_2"} continue
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        set point [nearest_point $edges $x $y]
+        if {![dict exists $distance $point]} {
+            utl::warn FLW 738 "$name: a load is not connected to the driver on the route"
+            set pending [dict create]
+            break
+        }
+        dict lappend pending $point $pin
+        set farthest [expr {max($farthest, [dict get $distance $point])}]
+    }
+    if {[dict size $pending] == 0 || $farthest < $spacing} continue
+
+    # Find the places where the route to a load passes a multiple of the spacing
+    set cuts [dict create]
+    dict for {point pins} $pending {
+        while {[dict exists $parent $point]} {
+            set upper [dict get $parent $point]
+            set low [dict get $distance $upper]
+            set high [dict get $distance $point]
+            for {set at [expr {(int($low / $spacing) + 1) * $spacing}]} {$at <= $high} {incr at $spacing} {
+                dict set cuts "$point $at" [list $point $at]
+            }
+            set point $upper
+        }
+    }
+
+    # Insert the repeaters, the farthest first
+    set placed 0
+    foreach cut [lsort -integer -decreasing -index 1 [dict values $cuts]] {
+        lassign $cut point at
+        set point [lrange $point 0 1]
+        set load_pins {}
+        dict for {load_point pins} $pending {
+            if {[below $parent $load_point $point]} {
+                lappend load_pins {*}$pins
+                dict unset pending $load_point
+            }
+        }
+        if {[llength $load_pins] == 0} continue
+
+        # Step the repeater's place along the path until it lies off the macros
+        set place ""
+        for {set offset 0} {$offset < $spacing / 2} {incr offset $step} {
+            foreach candidate [list [expr {$at + $offset}] [expr {$at - $offset}]] {
+                lassign [point_on_path $distance $parent $point [expr {min($candidate, [dict get $distance $point])}]] x y
+                if {![over_macro $x $y $macro_boxes]} {
+                    set place [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+                    break
+                }
+            }
+            if {$place ne ""} break
+        }
+        if {$place eq ""} {
+            utl::warn FLW 739 "$name: no place off the macros near [expr {$at / $dbu}] um along the route"
+            dict lappend pending $point {*}$load_pins
+            continue
+        }
+        set buffer [insert_buffer -buffer_cell $::env(ECO_ROUTE_REPEATER) -net $net -load_pins $load_pins \
+            -location $place -buffer_name route_repeater -net_name route_repeater_net]
+        dict lappend pending $point {*}[get_pins -of_objects $buffer -filter "direction == input"]
+        incr placed
+    }
+    incr route_repeaters $placed
+    incr repeated_nets
+    utl::info FLW 740 [format "%s: %d repeaters, %.0f um of route to the farthest load" $name $placed [expr {double($farthest) / $dbu}]]
+}
+utl::info FLW 741 "$route_repeaters repeaters on $repeated_nets nets"
+step_done "Route repeaters" $start
+
+# Delay the clock of the registers at failing setup endpoints
+# The rotator's endpoints of engine 1 missed setup by 0.13 ns after routing (run eco-8), and setup repair could not shorten the 26 cells between their registers. Those registers hang on the two halves of core_clk's tree, so the early and late derates on 3.3 ns of unshared tree put the capture clock 0.44 ns ahead of the launch clock. A buffer ahead of the capture registers' clock gate copy moves their clock later, where the paths that those registers launch keep the slack set. With it, setup repair met every endpoint in run eco-10, which was judged on nothing else, since a clock net moved there.
+set start [clock seconds]
+
+# Take the endpoints first, since a timing query after that frees the paths found
+set endpoints {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+    lappend endpoints [get_property $path_end endpoint]
+}
+
+# Find the clock gate copy of each endpoint register
+set skew_targets [dict create]
+foreach endpoint $endpoints {
+    set capture_pin [get_pins -of_objects [get_cells -of_objects $endpoint] -filter "lib_pin_name == CLK"]
+    if {[llength $capture_pin] != 1} continue
+    set driver_pin [get_pins -of_objects [get_nets -of_objects $capture_pin] -filter "direction == output"]
+    if {[llength $driver_pin] != 1} continue
+    set gate [get_cells -of_objects $driver_pin]
+    if {[string match *sdlclkp* [get_property $gate ref_name]]} {
+        dict set skew_targets $gate [get_full_name $endpoint]
+    }
+}
+set skew_buffers 0
+dict for {gate endpoint_name} $skew_targets {
+    # Find the worst setup slack of the paths that the gate copy's registers launch
+    set gate_name [get_full_name $gate]
+    set gated_clock [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]
+    set clock_pins [get_pins -of_objects [get_nets -of_objects $gated_clock] -filter "direction == input"]
+    set launch_slack 1e9
+    set launched [find_timing_paths -path_delay max -from $clock_pins -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $launched]} {
+        set launch_slack [get_property [lindex $launched 0] slack]
+    }
+    if {$launch_slack < $::env(ECO_SKEW_LAUNCH_SLACK)} {
+        utl::info FLW 723 "$gate_name: clock of $endpoint_name left alone, with $launch_slack ns on the paths that its registers launch"
+        continue
+    }
+    set gate_clock [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+    set buffer_name "[file tail $gate_name]_skew"
+    insert_buffer -buffer_cell $::env(ECO_SKEW_BUFFER) -load_pins $gate_clock -buffer_name $buffer_name -net_name ${buffer_name}_net
+    incr skew_buffers
+    utl::info FLW 724 "$gate_name: clock of $endpoint_name delayed by a $::env(ECO_SKEW_BUFFER), with $launch_slack ns on the paths that its registers launch"
+}
+utl::info FLW 725 "$skew_buffers clock gate copies delayed"
+step_done "Capture clock delay" $start
+
+# Keep every hold buffer and delay cell through the repair
+# Func times the paths between lane and core registers for their bound only, so setup repair took a test-mode hold buffer off such a path, and it missed hold in shift and capture by 0.003 ns (run signoff-8).
+set hold_cells {}
+foreach inst [$block getInsts] {
+    if {[string match hold* [file tail [$inst getName]]] || [string match sky130_fd_sc_hd__dly* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        lappend hold_cells $inst
+    }
+}
+utl::info FLW 742 "[llength $hold_cells] hold buffers and delay cells kept"
+
 # Repair slew and capacitance with scan and test mode free
 # The case analysis hides the scan enable and test mode nets from repair, and those nets reach every clock gate copy's test enable.
 set start [clock seconds]
@@ -248,6 +600,9 @@ step_done "Slew and capacitance repair" $start
 # Repair setup
 set start [clock seconds]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS)
+foreach inst $hold_cells {
+    $inst setDoNotTouch 0
+}
 step_done "Setup repair" $start
 
 # Repair hold with scan enable free, so that shift paths along the chains are repaired too
