@@ -36,3 +36,6 @@ signoff-7,347928a,full sign-off with the ECO stage of eco-8,-0.134,-0.198,0.013,
 eco-10,347928a,trial: eco-8 with delayed capture clock gates at failing setup endpoints (not in the flow; a clock net rerouted after an antenna diode made setup -0.62 ns),-0.617,-4.130,-0.161,0,0,,
 eco-11,3a602f1,ECO stage gives clock nets back their old diodes with their old guides,-0.111,-0.160,0.095,0,0,,
 signoff-8,120abf7,full sign-off with the ECO stage of eco-11,-0.111,-0.160,-0.003,0,0,896455,102724
+eco-12,120abf7,trial: ECO stage with route repeaters on one-load nets and diodes only (7 threads; antenna nets 140),-0.097,-0.150,0.096,0,0,,
+eco-13,ce0e8c4,ECO stage with route repeaters on the routed tree and delayed capture clocks; hold cells kept,-0.085,-0.160,0.093,0,0,,
+signoff-9,ce0e8c4,full sign-off with the ECO stage of eco-13,-0.085,-0.156,0.093,0,0,896891,102724

@@ -12,8 +12,8 @@ in sky130hd with `core_clk` at 83.3 MHz (12.0 ns), eight
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows met2 to met5 of the routed GDS of the eighth full pass (run
-`signoff-8`, made by `flow/scripts/gds_picture.py`): the lanes, capture and
+The picture shows met2 to met5 of the routed GDS of the ninth full pass (run
+`signoff-9`, made by `flow/scripts/gds_picture.py`): the lanes, capture and
 the estimator in their regions of the west strip, the engines filling the two
 channels between the three rows of macros, `soft_out` in the ninth slot, and
 the met4 and met5 power straps. The placement of the
@@ -25,18 +25,20 @@ The design is **not signed off**. The RTL, the testbench, the reference model
 and the flow from synthesis through clock trees, routing, repair, the ECO
 stage on the routed database, fill and GDS are in place at full size, with the
 hand-off views and integration notes. The last full sign-off is run
-`signoff-8` (commit `120abf7`, which holds its flow), whose verdict is SIGNOFF
+`signoff-9` (commit `ce0e8c4`, which holds its flow), whose verdict is SIGNOFF
 OPEN: 25 checks pass, among them LVS, DRC and routing, and the four that fail
-(antenna, slack, clocks, electrical) are on the pending list. The eighth
-pass changed only the ECO stage (run `eco-11`): the clock nets now take back
-their old diodes with their old guides, so that the stage's antenna repair
-can no longer move a clock net. Against `signoff-7`, func setup improved
-from -0.13 ns to -0.11 ns on the same 2 rotator endpoints, core_clk's skew
-at the slow corner from 1.76 ns to 1.70 ns, and the clock report passes at
-the fast corner again. One lane-to-core path of the shift and capture modes
-now misses hold by 0.003 ns at the fast corner, and the antenna nets rose
-from 273 to 285; `runs/signoff-8.rst` gives the figures. Each figure below
-names its run, and `runs/table.csv` gives the commit each run was made from.
+(antenna, slack, clocks, electrical) are on the pending list. The ninth
+pass changed only the ECO stage (run `eco-13`). It places repeaters along
+the routed tree of each net over the slew limit, delays the clock gate
+copies of failing setup endpoints, and keeps the hold cells through its
+repair. Against `signoff-8` (run `eco-11`'s layout), hold passes again in all
+three modes at every corner, the slack check fails on func setup alone
+(-0.085 ns on 3 rotator endpoints against -0.11 ns on 2), and the slew misses
+at the slow corner fell from 498 to 320. Antenna nets (308 against 285) and
+capacitance misses (13 against 8) are worse, and the least SRAM read slack
+fell from 0.69 ns to 0.10 ns; `runs/signoff-9.rst` gives the figures. Each
+figure below names its run, and `runs/table.csv` gives the commit each run
+was made from.
 
 **RTL freeze** is declared at commit `06151ad`, and every run from `place-4`
 on is made from the frozen RTL. Later RTL changes need a reason from a report,
@@ -50,36 +52,37 @@ a review or a failing test.
 | Mutants, control logic | 14 of 20 | 19 of 20 | `bench-2` |
 | Coverage, lines and branches | the command's bars | 99.76% and 99.76%, pass | `bench-2` |
 | Cells | the sign-off size bound, 1.5 x 70,000 logic cells | 102,732 at synthesis of the frozen RTL, size check passes | `place-4` |
-| Outline goals | die at most 6,450,000 um2, width over height 1.48 to 1.52 | die 3,103.8 x 2,075.2 um, 6,440,944 um2, 1.4957 | `signoff-8` |
-| Outline | 1.5:1 at 46% | core 3,085.2 x 2,053.6 um (1.502:1) at 46.12% | floorplan rules, `signoff-8` |
-| Unit regions | every unit in its region | 6 of 6 regions hold all their cells, the buffer pool's read muxes with engine 0 | floorplan rules, `signoff-8` |
+| Outline goals | die at most 6,450,000 um2, width over height 1.48 to 1.52 | die 3,103.8 x 2,075.2 um, 6,440,944 um2, 1.4957 | `signoff-9` |
+| Outline | 1.5:1 at 46% | core 3,085.2 x 2,053.6 um (1.502:1) at 46.12% | floorplan rules, `signoff-9` |
+| Unit regions | every unit in its region | 6 of 6 regions hold all their cells, the buffer pool's read muxes with engine 0 | floorplan rules, `signoff-9` |
 | Setup at placement, ss_100C_1v60, ideal clocks | core_clk WNS no worse than -0.6 ns | +0.09 ns, TNS 0 | `place-6` |
 | core_clk insertion, ss_100C_1v60 | 3.5 ns | 5.37 ns at best over three trees (missed) | `cts-2` |
 | core_clk skew and insertion, ss / ff, placement parasitics | 0.6 ns and 3.5 ns | 1.44 / 0.57 ns and 5.38 / 2.16 ns (1.79 ns and 5.36 ns at ss in `cts-3`) | `cts-4` |
-| Lane clock insertion, final database, ss / ff | 3.0 ns | at most 2.87 / 1.08 ns | `signoff-8` clock report |
-| axi_clk mean insertion against core_clk's, final database, ss / ff | within 0.3 ns | 0.115 / 0.091 ns | `signoff-8` clock report |
+| Lane clock insertion, final database, ss / ff | 3.0 ns | at most 2.88 / 1.08 ns | `signoff-9` clock report |
+| axi_clk mean insertion against core_clk's, final database, ss / ff | within 0.3 ns | 0.095 / 0.079 ns | `signoff-9` clock report |
 | Register clock pins over 0.2 ns of slew at ss, placement parasitics | none over 150 ps at tt | 425, worst 0.31 ns (4,896 with gate copies of ten) | `cts-4` |
 | Test-mode hold after repair, placement parasitics | 0 | capture +0.04 ns at the crossings before their extra 0.4 ns margin, crossing bound -0.09 ns | `cts-4` |
 | Global-route overflow | 0 | 0 after 40 extra rounds (711 and 15 edges in trials with 60 um gaps in `place-6`) | `route-7` |
 | Setup and hold on global-route parasitics | 0 | -1.30 ns (TNS -72.3 ns) before repair, -0.06 ns and +0.10 ns after | `route-7` |
 | Detailed routing | 0 violations | 0 after 13 iterations | `route-7` |
 | Test-mode hold repair on the routed database, ff | 0 | shift -0.034 to +0.081 ns, capture +0.101 ns | `eco-8` |
-| ECO stage with the clock nets' old diodes | routes after its repair | routes, 0 violations; setup -0.23 to -0.11 ns, slew misses 670 to 498, capacitance misses 42 to 8, antenna nets 285; 2,465 of 2,651 clock nets keep their guides | `eco-11` |
-| Full sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; antenna, slack, clocks and electrical open | `signoff-8` |
-| LVS and DRC | clean | clean (89,159 m1.2 markers in `signoff-1`) | `signoff-8` |
-| Setup, func, ss_100C_1v60, extracted | 0 | -0.11 ns on 2 rotator endpoints, 0.16 ns in all (missed) | `signoff-8` |
-| Hold, func, every corner | 0 | pass | `signoff-8` |
-| Hold, shift and capture, tt / ff | 0 | +0.043 ns / -0.003 ns on 1 lane-to-core endpoint (missed; +0.013 ns at ff in `signoff-7`) | `signoff-8` |
-| Slew and capacitance, ss_100C_1v60 | 1.0 ns and Liberty's | 498 and 8 misses, worst 2.58 ns, most of the slew misses at diode pins (missed) | `signoff-8` |
-| Clock-pin slew at tt, port skew func / test | 150 ps, 0.5 ns / 1.5 ns | 262 pins up to 0.26 ns, 0.80 ns / 1.90 ns (missed) | `signoff-8` |
-| Antennas | none | 285 nets (273 in `signoff-7`; 141 in a trial with diodes only, `eco-9`) (missed) | `signoff-8` |
-| Static IR drop, power | 3% | 0.56%, 207.3 mW | `signoff-8` |
-| core_clk insertion and skew, final database, ss / ff | 3.5 ns and 0.6 ns | 5.87 / 2.15 ns and 1.70 / 0.59 ns (missed at ss) | `signoff-8` clock report |
-| Gray buses, both corners | 1.0 ns spread, 6.0 ns longest bit | pass, widest 0.83 ns, longest 4.88 ns | `signoff-8` Gray-bus report |
-| Shift simulation (12 chains), four-state reset simulation | pass | pass on the final netlist | `signoff-8` |
+| ECO stage with route repeaters, delayed capture clocks and hold cells kept | routes after its repair | routes, 0 violations; setup -0.23 to -0.085 ns, slew misses 670 to 320, capacitance misses 42 to 13, antenna nets 308; 2,462 of 2,651 clock nets keep their guides | `eco-13` |
+| ECO stage with diodes only in its antenna repair, a trial at 7 threads | antenna nets | 140 after detailed routing, slew misses 438 | `eco-12` |
+| Full sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; antenna, slack, clocks and electrical open | `signoff-9` |
+| LVS and DRC | clean | clean (89,159 m1.2 markers in `signoff-1`) | `signoff-9` |
+| Setup, func, ss_100C_1v60, extracted | 0 | -0.085 ns on 3 rotator endpoints, 0.16 ns in all (missed) | `signoff-9` |
+| Hold, func, every corner | 0 | pass, +0.093 ns at ff | `signoff-9` |
+| Hold, shift and capture, tt / ff | 0 | +0.157 ns / +0.093 ns, pass at every corner (-0.003 ns at ff in `signoff-8`) | `signoff-9` |
+| Slew and capacitance, ss_100C_1v60 | 1.0 ns and Liberty's | 320 and 13 misses, worst 2.78 ns (498 and 8 in `signoff-8`) (missed) | `signoff-9` |
+| Clock-pin slew at tt, port skew func / test | 150 ps, 0.5 ns / 1.5 ns | 269 pins up to 0.25 ns, 0.82 ns / 1.89 ns (missed) | `signoff-9` |
+| Antennas | none | 308 nets (285 in `signoff-8`; 140 in a trial with diodes only, `eco-12`) (missed) | `signoff-9` |
+| Static IR drop, power | 3% | 0.56%, 207.5 mW | `signoff-9` |
+| core_clk insertion and skew, final database, ss / ff | 3.5 ns and 0.6 ns | 5.86 / 2.14 ns and 1.74 / 0.60 ns (missed at ss) | `signoff-9` clock report |
+| Gray buses, both corners | 1.0 ns spread, 6.0 ns longest bit | pass, widest 0.83 ns, longest 4.89 ns | `signoff-9` Gray-bus report |
+| Shift simulation (12 chains), four-state reset simulation | pass | pass on the final netlist | `signoff-9` |
 | rtl check on the frozen RTL | pass | 7 of 8 items pass, and the eighth only asks to remove the pending row | clock-tree database of `cts-3` |
 | Crossings and structure in func, shift and capture | pass | pass | clock-tree database of `cts-3` |
-| Scan enable settling, final database, ss / ff | 20 ns | 9.12 / 3.29 ns | `signoff-8` |
+| Scan enable settling, final database, ss / ff | 20 ns | 9.18 / 3.30 ns | `signoff-9` |
 
 The figures of the first full pass (run `signoff-1`, RTL before the freeze)
 are in `runs/signoff-1.rst`.
@@ -98,10 +101,12 @@ Closed in this state:
   in shift and in capture, global routing, repair on global-route parasitics,
   detailed routing with antenna repair, test-mode hold repair on the routed
   wires, an ECO stage on the routed database that rebuilds buffer chains at
-  failing setup endpoints as trees, repairs on extracted parasitics, places
+  failing setup endpoints as trees, places repeaters along the routed tree of
+  each net over the slew limit, delays the clock gate copies of failing setup
+  endpoints, repairs on extracted parasitics with the hold cells kept, places
   fresh diodes and routes the design again with the clock nets on their old
-  guides and old diodes (run `eco-11`), fill and GDS.
-- Hold in func at every corner (run `signoff-8`).
+  guides and old diodes (run `eco-13`), fill and GDS.
+- Hold in func, shift and capture at every corner (run `signoff-9`).
 - The hand-off views (`make views`), each read back by the tool that uses it,
   with the pin order and the integration notes (`doc/integration.rst`). They
   were last built and read back from the final database of run `signoff-7`,
@@ -115,47 +120,43 @@ Closed in this state:
 - The third design review of the plan's changes, with the run that covers
   each case (`doc/design_review.rst`).
 
-Open, each with a row in `signoff/pending`, figures from `signoff-8`:
+Open, each with a row in `signoff/pending`, figures from `signoff-9`:
 
-- Setup on the routed database: func setup -0.11 ns at the slow corner on 2
+- Setup on the routed database: func setup -0.085 ns at the slow corner on 3
   endpoints in the engines' complex rotators, a path of 26 cells from
   `state[3]`. Its launch and capture registers hang on the two halves of
   `core_clk`'s tree, so the late and early derates on about 3.3 ns of
   unshared tree put the capture clock 0.44 ns ahead of the launch clock, and
-  setup repair cannot shorten the path further. The SRAM read paths keep
-  0.69 ns or more (`runs/excerpts/signoff-8-worst-paths.txt`). A trial that
-  delayed the capture registers' clock gate copies (run `eco-10`) could not
-  be judged, because its antenna repair moved a net of `core_clk`'s tree, a
-  hazard that the ECO stage of commit `3a602f1` closes (run `eco-11`).
-- Hold in shift and capture: one lane-to-core path misses by 0.003 ns at the
-  fast corner. The test-mode repair ahead of the ECO stage had given it a
-  hold buffer of 0.35 ns, which the ECO stage then removed, since func times
-  this crossing for its bound only.
-- Slew and capacitance: 498 slew and 8 capacitance misses at the slow corner
-  (worst 2.58 ns, 624 fF against 586 fF). Most of the slew misses are diode
-  pins on long nets of the buffer pool. Nets between the two logic channels
-  must cross a row of SRAMs, and their routes run up to 2,800 um for 460 um
-  between the pins, which repair cannot see, since it buffers along the
-  Steiner tree of the pins.
-- `core_clk` insertion and skew: 5.87 ns and 1.70 ns at the slow corner on the
-  final database, against 3.5 ns and 0.6 ns (0.59 ns of skew at the fast
+  setup repair cannot shorten the path further. The ECO stage now delays the
+  clock gate copies of the endpoints that fail at its input, and the reroute
+  then moves other rotator endpoints below zero (run `eco-13`). The SRAM
+  read paths keep 0.10 ns or more (`runs/excerpts/signoff-9-worst-paths.txt`).
+- Slew and capacitance: 320 slew and 13 capacitance misses at the slow corner
+  (worst 2.78 ns, 641 fF against 586 fF). Nets between the two logic channels
+  must cross a row of SRAMs, and their routes run up to 3,000 um for 450 um
+  between the pins. The ECO stage now places repeaters along the routes that
+  it finds too slow at its input, but its own global routing makes other such
+  nets long, and no step buffers those yet.
+- `core_clk` insertion and skew: 5.86 ns and 1.74 ns at the slow corner on the
+  final database, against 3.5 ns and 0.6 ns (0.60 ns of skew at the fast
   corner passes). Three trees were built and the best reached 5.37 ns on placement
   parasitics (run `cts-2`), because the tree builder's lower levels drive up
   to 0.57 pF at 0.6 ns to 0.8 ns a stage. A fourth tree with split last-level
   nets (run `cts-4`, the tree of this pass) cut the skew and left the
   insertion at 5.38 ns.
-- The test clock's port skew, 1.90 ns against 1.5 ns, follows from that
+- The test clock's port skew, 1.89 ns against 1.5 ns, follows from that
   insertion: the lane trees may not pass 3.0 ns, and `core_clk`'s port
   registers arrive near 4.4 ns at the slow corner.
-- Clock-pin slew: 262 pins over 150 ps at the typical corner, worst 0.26 ns.
-  `core_clk`'s port skew is 0.80 ns against 0.5 ns, where `soft_out`'s
+- Clock-pin slew: 269 pins over 150 ps at the typical corner, worst 0.25 ns.
+  `core_clk`'s port skew is 0.82 ns against 0.5 ns, where `soft_out`'s
   registers sit on leaves 1.1 ns apart. Moving them to new leaves broke
   `soft_ready`'s input setup by 1.39 ns (run `eco-6`) and is not in the flow.
-- Antennas: 285 nets, after three rounds at the ECO stage's own global
-  routes left 47. About half come from jumpers that the global router plans
-  and the detailed router does not keep: a trial with diodes only (run
-  `eco-9`) left 141 nets, but its 14,518 diodes loaded the long nets and
-  raised the slew misses to 1,296, so it is not in the flow. No round runs
+- Antennas: 308 nets, after three rounds at the ECO stage's own global
+  routes left 20. About half come from jumpers that the global router plans
+  and the detailed router does not keep. With diodes only, a trial with the
+  route repeaters left 140 nets and 438 slew misses (run `eco-12`, 7 threads),
+  where the earlier trial without repeaters had raised the slew misses to
+  1,296 (run `eco-9`). No round runs
   after detailed routing, since one round in run `eco-4` left the router at
   714 violations after 55 minutes.
 - Release 1.0 waits for SIGNOFF PASS.
