@@ -99,5 +99,6 @@ the worst-path excerpt ``runs/excerpts/signoff-9-worst-paths.txt`` come from
 this run.
 
 What failed or went unchecked: the four open checks and the clock report at
-the slow corner. The hand-off views and the integration notes were not
-rebuilt from this run and stay those of run ``signoff-7``.
+the slow corner. The hand-off views were built from this run's final
+database and read back in 459 s (``make views``, 2 threads), and the
+integration notes give this run's figures.

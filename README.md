@@ -109,8 +109,8 @@ Closed in this state:
 - Hold in func, shift and capture at every corner (run `signoff-9`).
 - The hand-off views (`make views`), each read back by the tool that uses it,
   with the pin order and the integration notes (`doc/integration.rst`). They
-  were last built and read back from the final database of run `signoff-7`,
-  and the integration notes give that run's figures.
+  were last built and read back from the final database of run `signoff-9`
+  (459 s), and the integration notes give that run's figures.
 - The sign-off configuration's modes, crossings, structure allowances and
   SRAM pin limits.
 - The project's own checks, each with a failing case: floorplan, region and
