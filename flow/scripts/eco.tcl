@@ -535,8 +535,9 @@ step_done "Route repeaters" $start
 set start [clock seconds]
 
 # Take the endpoints first, since a timing query after that frees the paths found
+# The endpoints are those below the setup margin, since the reroute moves each path. Delaying the gate copies of the three failing endpoints only left three other rotator endpoints at up to -0.08 ns after the reroute (run eco-13).
 set endpoints {}
-foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)] {
     lappend endpoints [get_property $path_end endpoint]
 }
 
@@ -721,8 +722,9 @@ step_done "Global routing" $start
 
 # Repair antennas on the new global routes
 # Without this repair detailed routing inherits every antenna that the new routes make. Detailed routes differ from the global ones, so the repair works below each ratio by the margin set.
+# The repair places diodes only. The detailed router did not keep many of the jumpers that the global router plans, and with diodes in their place 140 antenna nets were left after detailed routing against 285 (runs eco-11 and eco-12).
 set start [clock seconds]
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations $::env(ECO_GRT_ANTENNA_ITERATIONS) -ratio_margin $::env(ECO_GRT_ANTENNA_MARGIN)
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations $::env(ECO_GRT_ANTENNA_ITERATIONS) -ratio_margin $::env(ECO_GRT_ANTENNA_MARGIN) -diode_only
 check_placement -verbose
 set antennas_global [check_antennas]
 utl::info FLW 720 "$antennas_global nets break an antenna rule on the global routes"
