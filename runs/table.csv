@@ -39,3 +39,5 @@ signoff-8,120abf7,full sign-off with the ECO stage of eco-11,-0.111,-0.160,-0.00
 eco-12,120abf7,trial: ECO stage with route repeaters on one-load nets and diodes only (7 threads; antenna nets 140),-0.097,-0.150,0.096,0,0,,
 eco-13,ce0e8c4,ECO stage with route repeaters on the routed tree and delayed capture clocks; hold cells kept,-0.085,-0.160,0.093,0,0,,
 signoff-9,ce0e8c4,full sign-off with the ECO stage of eco-13,-0.085,-0.156,0.093,0,0,896891,102724
+eco-14,6f0b7fb,ECO stage with diodes only and delayed clocks for every endpoint below the setup margin,-0.024,-0.020,0.077,0,0,,
+signoff-10,6f0b7fb,full sign-off with the ECO stage of eco-14,-0.024,-0.024,0.097,0,0,912541,102724

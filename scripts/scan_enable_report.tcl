@@ -31,8 +31,14 @@ load_parasitics $spef
 report_worst_slack -max
 
 # Read the arrival at the port's own buffer, which is the port's arrival
+# An antenna diode on the port's net is no load for timing and is left out.
 set port_net [[[ord::get_db_block] findBTerm scan_en] getNet]
-set port_loads [get_pins -of_objects [get_nets [$port_net getName]] -filter "direction == input"]
+set port_loads {}
+foreach pin [get_pins -of_objects [get_nets [$port_net getName]] -filter "direction == input"] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne "sky130_fd_sc_hd__diode_2"} {
+        lappend port_loads $pin
+    }
+}
 set port_arrival ""
 if {[llength $port_loads] == 1} {
     foreach edge {rise fall} {

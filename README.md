@@ -12,8 +12,8 @@ in sky130hd with `core_clk` at 83.3 MHz (12.0 ns), eight
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows met2 to met5 of the routed GDS of the ninth full pass (run
-`signoff-9`, made by `flow/scripts/gds_picture.py`): the lanes, capture and
+The picture shows met2 to met5 of the routed GDS of the tenth full pass (run
+`signoff-10`, made by `flow/scripts/gds_picture.py`): the lanes, capture and
 the estimator in their regions of the west strip, the engines filling the two
 channels between the three rows of macros, `soft_out` in the ninth slot, and
 the met4 and met5 power straps. The placement of the
@@ -25,20 +25,21 @@ The design is **not signed off**. The RTL, the testbench, the reference model
 and the flow from synthesis through clock trees, routing, repair, the ECO
 stage on the routed database, fill and GDS are in place at full size, with the
 hand-off views and integration notes. The last full sign-off is run
-`signoff-9` (commit `ce0e8c4`, which holds its flow), whose verdict is SIGNOFF
-OPEN: 25 checks pass, among them LVS, DRC and routing, and the four that fail
-(antenna, slack, clocks, electrical) are on the pending list. The ninth
-pass changed only the ECO stage (run `eco-13`). It places repeaters along
+`signoff-10` (commit `6f0b7fb`, which holds its flow), whose verdict is
+SIGNOFF OPEN: 25 checks pass, among them LVS, DRC and routing, and the four
+that fail (antenna, slack, clocks, electrical) are on the pending list. This
+session's passes changed only the ECO stage. It now places repeaters along
 the routed tree of each net over the slew limit, delays the clock gate
-copies of failing setup endpoints, and keeps the hold cells through its
-repair. Against `signoff-8` (run `eco-11`'s layout), hold passes again in all
-three modes at every corner, the slack check fails on func setup alone
-(-0.085 ns on 3 rotator endpoints against -0.11 ns on 2), and the slew misses
-at the slow corner fell from 498 to 320. Antenna nets (308 against 285) and
-capacitance misses (13 against 8) are worse, and the least SRAM read slack
-fell from 0.69 ns to 0.10 ns; `runs/signoff-9.rst` gives the figures. Each
-figure below names its run, and `runs/table.csv` gives the commit each run
-was made from.
+copies of the setup endpoints below its margin, keeps the hold cells
+through its repair, and repairs antennas with diodes only (runs `eco-13` and
+`eco-14`). Against `signoff-8`, hold passes again in all three modes at every
+corner, the slack check fails on one rotator endpoint by 0.024 ns (-0.11 ns
+on 2 before), and the antenna nets fell from 285 to 136. The slew misses
+fell from 498 to 470 pins, most of them diode pins on the long nets that
+still miss, and core_clk's skew at the fast corner is 0.013 ns over;
+`runs/signoff-9.rst` and `runs/signoff-10.rst` give the figures. Each figure
+below names its run, and `runs/table.csv` gives the commit each run was made
+from.
 
 **RTL freeze** is declared at commit `06151ad`, and every run from `place-4`
 on is made from the frozen RTL. Later RTL changes need a reason from a report,
@@ -52,37 +53,36 @@ a review or a failing test.
 | Mutants, control logic | 14 of 20 | 19 of 20 | `bench-2` |
 | Coverage, lines and branches | the command's bars | 99.76% and 99.76%, pass | `bench-2` |
 | Cells | the sign-off size bound, 1.5 x 70,000 logic cells | 102,732 at synthesis of the frozen RTL, size check passes | `place-4` |
-| Outline goals | die at most 6,450,000 um2, width over height 1.48 to 1.52 | die 3,103.8 x 2,075.2 um, 6,440,944 um2, 1.4957 | `signoff-9` |
-| Outline | 1.5:1 at 46% | core 3,085.2 x 2,053.6 um (1.502:1) at 46.12% | floorplan rules, `signoff-9` |
-| Unit regions | every unit in its region | 6 of 6 regions hold all their cells, the buffer pool's read muxes with engine 0 | floorplan rules, `signoff-9` |
+| Outline goals | die at most 6,450,000 um2, width over height 1.48 to 1.52 | die 3,103.8 x 2,075.2 um, 6,440,944 um2, 1.4957 | `signoff-10` |
+| Outline | 1.5:1 at 46% | core 3,085.2 x 2,053.6 um (1.502:1) at 46.12% | floorplan rules, `signoff-10` |
+| Unit regions | every unit in its region | 6 of 6 regions hold all their cells, the buffer pool's read muxes with engine 0 | floorplan rules, `signoff-10` |
 | Setup at placement, ss_100C_1v60, ideal clocks | core_clk WNS no worse than -0.6 ns | +0.09 ns, TNS 0 | `place-6` |
 | core_clk insertion, ss_100C_1v60 | 3.5 ns | 5.37 ns at best over three trees (missed) | `cts-2` |
 | core_clk skew and insertion, ss / ff, placement parasitics | 0.6 ns and 3.5 ns | 1.44 / 0.57 ns and 5.38 / 2.16 ns (1.79 ns and 5.36 ns at ss in `cts-3`) | `cts-4` |
-| Lane clock insertion, final database, ss / ff | 3.0 ns | at most 2.88 / 1.08 ns | `signoff-9` clock report |
-| axi_clk mean insertion against core_clk's, final database, ss / ff | within 0.3 ns | 0.095 / 0.079 ns | `signoff-9` clock report |
+| Lane clock insertion, final database, ss / ff | 3.0 ns | at most 2.87 / 1.08 ns | `signoff-10` clock report |
+| axi_clk mean insertion against core_clk's, final database, ss / ff | within 0.3 ns | 0.110 / 0.087 ns | `signoff-10` clock report |
 | Register clock pins over 0.2 ns of slew at ss, placement parasitics | none over 150 ps at tt | 425, worst 0.31 ns (4,896 with gate copies of ten) | `cts-4` |
 | Test-mode hold after repair, placement parasitics | 0 | capture +0.04 ns at the crossings before their extra 0.4 ns margin, crossing bound -0.09 ns | `cts-4` |
 | Global-route overflow | 0 | 0 after 40 extra rounds (711 and 15 edges in trials with 60 um gaps in `place-6`) | `route-7` |
 | Setup and hold on global-route parasitics | 0 | -1.30 ns (TNS -72.3 ns) before repair, -0.06 ns and +0.10 ns after | `route-7` |
 | Detailed routing | 0 violations | 0 after 13 iterations | `route-7` |
 | Test-mode hold repair on the routed database, ff | 0 | shift -0.034 to +0.081 ns, capture +0.101 ns | `eco-8` |
-| ECO stage with route repeaters, delayed capture clocks and hold cells kept | routes after its repair | routes, 0 violations; setup -0.23 to -0.085 ns, slew misses 670 to 320, capacitance misses 42 to 13, antenna nets 308; 2,462 of 2,651 clock nets keep their guides | `eco-13` |
-| ECO stage with diodes only in its antenna repair, a trial at 7 threads | antenna nets | 140 after detailed routing, slew misses 438 | `eco-12` |
-| Full sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; antenna, slack, clocks and electrical open | `signoff-9` |
-| LVS and DRC | clean | clean (89,159 m1.2 markers in `signoff-1`) | `signoff-9` |
-| Setup, func, ss_100C_1v60, extracted | 0 | -0.085 ns on 3 rotator endpoints, 0.16 ns in all (missed) | `signoff-9` |
-| Hold, func, every corner | 0 | pass, +0.093 ns at ff | `signoff-9` |
-| Hold, shift and capture, tt / ff | 0 | +0.157 ns / +0.093 ns, pass at every corner (-0.003 ns at ff in `signoff-8`) | `signoff-9` |
-| Slew and capacitance, ss_100C_1v60 | 1.0 ns and Liberty's | 320 and 13 misses, worst 2.78 ns (498 and 8 in `signoff-8`) (missed) | `signoff-9` |
-| Clock-pin slew at tt, port skew func / test | 150 ps, 0.5 ns / 1.5 ns | 269 pins up to 0.25 ns, 0.82 ns / 1.89 ns (missed) | `signoff-9` |
-| Antennas | none | 308 nets (285 in `signoff-8`; 140 in a trial with diodes only, `eco-12`) (missed) | `signoff-9` |
-| Static IR drop, power | 3% | 0.56%, 207.5 mW | `signoff-9` |
-| core_clk insertion and skew, final database, ss / ff | 3.5 ns and 0.6 ns | 5.86 / 2.14 ns and 1.74 / 0.60 ns (missed at ss) | `signoff-9` clock report |
-| Gray buses, both corners | 1.0 ns spread, 6.0 ns longest bit | pass, widest 0.83 ns, longest 4.89 ns | `signoff-9` Gray-bus report |
-| Shift simulation (12 chains), four-state reset simulation | pass | pass on the final netlist | `signoff-9` |
+| ECO stage with route repeaters, delayed capture clocks, hold cells kept and diodes only | routes after its repair | routes, 0 violations; setup -0.23 to -0.024 ns, slew misses 670 to 470 (107 other than diode pins), capacitance misses 42 to 9, antenna nets 136 | `eco-14` |
+| Full sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; antenna, slack, clocks and electrical open | `signoff-10` |
+| LVS and DRC | clean | clean (89,159 m1.2 markers in `signoff-1`) | `signoff-10` |
+| Setup, func, ss_100C_1v60, extracted | 0 | -0.024 ns on 1 rotator endpoint (missed) | `signoff-10` |
+| Hold, func, every corner | 0 | pass, +0.097 ns at ff | `signoff-10` |
+| Hold, shift and capture, tt / ff | 0 | +0.171 ns / +0.097 ns, pass at every corner (-0.003 ns at ff in `signoff-8`) | `signoff-10` |
+| Slew and capacitance, ss_100C_1v60 | 1.0 ns and Liberty's | 470 and 9 misses, worst 3.30 ns (320 and 13 in `signoff-9`) (missed) | `signoff-10` |
+| Clock-pin slew at tt, port skew func / test | 150 ps, 0.5 ns / 1.5 ns | 245 pins up to 0.25 ns, 0.89 ns / 1.89 ns (missed) | `signoff-10` |
+| Antennas | none | 136 nets (308 in `signoff-9`) (missed) | `signoff-10` |
+| Static IR drop, power | 3% | 0.56%, 207.6 mW | `signoff-10` |
+| core_clk insertion and skew, final database, ss / ff | 3.5 ns and 0.6 ns | 5.94 / 2.17 ns and 1.79 / 0.61 ns (missed; skew at ff by 0.013 ns) | `signoff-10` clock report |
+| Gray buses, both corners | 1.0 ns spread, 6.0 ns longest bit | pass, widest 0.84 ns, longest 4.91 ns | `signoff-10` Gray-bus report |
+| Shift simulation (12 chains), four-state reset simulation | pass | pass on the final netlist | `signoff-10` |
 | rtl check on the frozen RTL | pass | 7 of 8 items pass, and the eighth only asks to remove the pending row | clock-tree database of `cts-3` |
 | Crossings and structure in func, shift and capture | pass | pass | clock-tree database of `cts-3` |
-| Scan enable settling, final database, ss / ff | 20 ns | 9.18 / 3.30 ns | `signoff-9` |
+| Scan enable settling, final database, ss / ff | 20 ns | 9.40 / 3.36 ns | `signoff-10` |
 
 The figures of the first full pass (run `signoff-1`, RTL before the freeze)
 are in `runs/signoff-1.rst`.
@@ -102,15 +102,16 @@ Closed in this state:
   detailed routing with antenna repair, test-mode hold repair on the routed
   wires, an ECO stage on the routed database that rebuilds buffer chains at
   failing setup endpoints as trees, places repeaters along the routed tree of
-  each net over the slew limit, delays the clock gate copies of failing setup
-  endpoints, repairs on extracted parasitics with the hold cells kept, places
-  fresh diodes and routes the design again with the clock nets on their old
-  guides and old diodes (run `eco-13`), fill and GDS.
-- Hold in func, shift and capture at every corner (run `signoff-9`).
+  each net over the slew limit, delays the clock gate copies of the setup
+  endpoints below its margin, repairs on extracted parasitics with the hold
+  cells kept, places diodes for its own global routes and routes the design
+  again with the clock nets on their old guides and old diodes (run
+  `eco-14`), fill and GDS.
+- Hold in func, shift and capture at every corner (run `signoff-10`).
 - The hand-off views (`make views`), each read back by the tool that uses it,
   with the pin order and the integration notes (`doc/integration.rst`). They
-  were last built and read back from the final database of run `signoff-9`
-  (459 s), and the integration notes give that run's figures.
+  were last built and read back from the final database of run `signoff-10`
+  (465 s), and the integration notes give that run's figures.
 - The sign-off configuration's modes, crossings, structure allowances and
   SRAM pin limits.
 - The project's own checks, each with a failing case: floorplan, region and
@@ -120,26 +121,27 @@ Closed in this state:
 - The third design review of the plan's changes, with the run that covers
   each case (`doc/design_review.rst`).
 
-Open, each with a row in `signoff/pending`, figures from `signoff-9`:
+Open, each with a row in `signoff/pending`, figures from `signoff-10`:
 
-- Setup on the routed database: func setup -0.085 ns at the slow corner on 3
-  endpoints in the engines' complex rotators, a path of 26 cells from
+- Setup on the routed database: func setup -0.024 ns at the slow corner on
+  one endpoint of engine 0's complex rotator, a path of 26 cells from
   `state[3]`. Its launch and capture registers hang on the two halves of
   `core_clk`'s tree, so the late and early derates on about 3.3 ns of
   unshared tree put the capture clock 0.44 ns ahead of the launch clock, and
-  setup repair cannot shorten the path further. The ECO stage now delays the
-  clock gate copies of the endpoints that fail at its input, and the reroute
-  then moves other rotator endpoints below zero (run `eco-13`). The SRAM
-  read paths keep 0.10 ns or more (`runs/excerpts/signoff-9-worst-paths.txt`).
-- Slew and capacitance: 320 slew and 13 capacitance misses at the slow corner
-  (worst 2.78 ns, 641 fF against 586 fF). Nets between the two logic channels
-  must cross a row of SRAMs, and their routes run up to 3,000 um for 450 um
-  between the pins. The ECO stage now places repeaters along the routes that
-  it finds too slow at its input, but its own global routing makes other such
-  nets long, and no step buffers those yet.
-- `core_clk` insertion and skew: 5.86 ns and 1.74 ns at the slow corner on the
-  final database, against 3.5 ns and 0.6 ns (0.60 ns of skew at the fast
-  corner passes). Three trees were built and the best reached 5.37 ns on placement
+  setup repair cannot shorten the path further. The ECO stage delays the
+  clock gate copies of the endpoints below its setup margin by one buffer,
+  which was not enough for this one (run `eco-14`). The SRAM read paths keep
+  0.05 ns or more (`runs/excerpts/signoff-10-worst-paths.txt`).
+- Slew and capacitance: 470 slew and 9 capacitance misses at the slow corner
+  (worst 3.30 ns, 624 fF against 342 fF), 363 of the slew misses at diode
+  pins. Nets between the two logic channels must cross a row of SRAMs, and
+  their routes run up to 3,000 um for 450 um between the pins. The ECO stage
+  places repeaters along the routes that it finds too slow at its input, but
+  its own global routing makes other such nets long after its repair, and no
+  step buffers those yet (runs `eco-13` and `signoff-10`).
+- `core_clk` insertion and skew: 5.94 ns and 1.79 ns at the slow corner on the
+  final database, against 3.5 ns and 0.6 ns, and 0.61 ns of skew at the fast
+  corner, where the delayed clock gate copies raise the latest arrival. Three trees were built and the best reached 5.37 ns on placement
   parasitics (run `cts-2`), because the tree builder's lower levels drive up
   to 0.57 pF at 0.6 ns to 0.8 ns a stage. A fourth tree with split last-level
   nets (run `cts-4`, the tree of this pass) cut the skew and left the
@@ -147,16 +149,15 @@ Open, each with a row in `signoff/pending`, figures from `signoff-9`:
 - The test clock's port skew, 1.89 ns against 1.5 ns, follows from that
   insertion: the lane trees may not pass 3.0 ns, and `core_clk`'s port
   registers arrive near 4.4 ns at the slow corner.
-- Clock-pin slew: 269 pins over 150 ps at the typical corner, worst 0.25 ns.
-  `core_clk`'s port skew is 0.82 ns against 0.5 ns, where `soft_out`'s
+- Clock-pin slew: 245 pins over 150 ps at the typical corner, worst 0.25 ns.
+  `core_clk`'s port skew is 0.89 ns against 0.5 ns (0.52 ns at the typical
+  corner), where `soft_out`'s
   registers sit on leaves 1.1 ns apart. Moving them to new leaves broke
   `soft_ready`'s input setup by 1.39 ns (run `eco-6`) and is not in the flow.
-- Antennas: 308 nets, after three rounds at the ECO stage's own global
-  routes left 20. About half come from jumpers that the global router plans
-  and the detailed router does not keep. With diodes only, a trial with the
-  route repeaters left 140 nets and 438 slew misses (run `eco-12`, 7 threads),
-  where the earlier trial without repeaters had raised the slew misses to
-  1,296 (run `eco-9`). No round runs
+- Antennas: 136 nets, after three rounds of diodes at the ECO stage's own
+  global routes left 38. The stage places diodes only, since the detailed
+  router did not keep many of the jumpers that the global router planned
+  (308 nets with jumpers in run `signoff-9`). No round runs
   after detailed routing, since one round in run `eco-4` left the router at
   714 violations after 55 minutes.
 - Release 1.0 waits for SIGNOFF PASS.
