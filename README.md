@@ -27,8 +27,8 @@ stage on the routed database, fill and GDS are in place at full size, with the
 hand-off views and integration notes. The last full sign-off is run
 `signoff-10` (commit `6f0b7fb`, which holds its flow), whose verdict is
 SIGNOFF OPEN: 25 checks pass, among them LVS, DRC and routing, and the four
-that fail (antenna, slack, clocks, electrical) are on the pending list. This
-session's passes changed only the ECO stage. It now places repeaters along
+that fail (antenna, slack, clocks, electrical) are on the pending list. The
+eighth to tenth passes changed only the ECO stage. It now places repeaters along
 the routed tree of each net over the slew limit, delays the clock gate
 copies of the setup endpoints below its margin, keeps the hold cells
 through its repair, and repairs antennas with diodes only (runs `eco-13` and
@@ -141,7 +141,8 @@ Open, each with a row in `signoff/pending`, figures from `signoff-10`:
   step buffers those yet (runs `eco-13` and `signoff-10`).
 - `core_clk` insertion and skew: 5.94 ns and 1.79 ns at the slow corner on the
   final database, against 3.5 ns and 0.6 ns, and 0.61 ns of skew at the fast
-  corner, where the delayed clock gate copies raise the latest arrival. Three trees were built and the best reached 5.37 ns on placement
+  corner, where the delayed clock gate copies raise the latest arrival.
+  Three trees were built and the best reached 5.37 ns on placement
   parasitics (run `cts-2`), because the tree builder's lower levels drive up
   to 0.57 pF at 0.6 ns to 0.8 ns a stage. A fourth tree with split last-level
   nets (run `cts-4`, the tree of this pass) cut the skew and left the
@@ -151,15 +152,14 @@ Open, each with a row in `signoff/pending`, figures from `signoff-10`:
   registers arrive near 4.4 ns at the slow corner.
 - Clock-pin slew: 245 pins over 150 ps at the typical corner, worst 0.25 ns.
   `core_clk`'s port skew is 0.89 ns against 0.5 ns (0.52 ns at the typical
-  corner), where `soft_out`'s
-  registers sit on leaves 1.1 ns apart. Moving them to new leaves broke
+  corner), where `soft_out`'s registers sit on leaves 1.1 ns apart. Moving them to new leaves broke
   `soft_ready`'s input setup by 1.39 ns (run `eco-6`) and is not in the flow.
 - Antennas: 136 nets, after three rounds of diodes at the ECO stage's own
   global routes left 38. The stage places diodes only, since the detailed
   router did not keep many of the jumpers that the global router planned
-  (308 nets with jumpers in run `signoff-9`). No round runs
-  after detailed routing, since one round in run `eco-4` left the router at
-  714 violations after 55 minutes.
+  (308 nets with jumpers in run `signoff-9`). No round runs after detailed
+  routing, since one round in run `eco-4` left the router at 714 violations
+  after 55 minutes.
 - Release 1.0 waits for SIGNOFF PASS.
 
 Noticed and left alone: synthesis merged the six pages' write-data and
