@@ -167,6 +167,12 @@ write-address staging registers into one register that drives all six
 macros, so those 41 nets span the whole macro array (`runs/place-5.rst`).
 The RTL is frozen and the merge is unchanged.
 
+Also noticed and left alone: in the routed picture the column gaps of the
+middle macro row are filled with met4, and the global router takes nets
+between the two logic channels around that row rather than through a gap
+(`runs/eco-12.rst`). Wider gaps would change the floorplan, on which every
+stage rests, and were not tried.
+
 ## Using the repository
 
 You need the installed `signoff` command (the project's sign-off), OpenROAD
