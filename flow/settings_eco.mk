@@ -39,10 +39,16 @@ export ECO_CHAIN_BUFFER = sky130_fd_sc_hd__buf_8
 export ECO_SKEW_LAUNCH_SLACK = 0.6
 export ECO_SKEW_BUFFER = sky130_fd_sc_hd__clkbuf_2
 
+# Setup slack in ns below which a clock gate copy is delayed by a second buffer
+export ECO_SKEW_SECOND_SLACK = 0.0
+
 # Repeaters along the routes of nets over the slew limit, one for each whole spacing of route in um, kept this far off the macros in um
 export ECO_ROUTE_REPEATER_SPACING = 900
 export ECO_ROUTE_REPEATER_CLEARANCE = 10
 export ECO_ROUTE_REPEATER = sky130_fd_sc_hd__buf_8
+
+# Slew and capacitance repair on the stage's global routes after their repeaters, 1 to run it
+export ECO_GLOBAL_REPAIR = 1
 
 # Hold margin of the test-mode repair on the routed database, in ns
 # That repair works on extracted parasitics, and the stage's reroute then moves each net's delay by some tens of picoseconds.

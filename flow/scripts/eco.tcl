@@ -6,7 +6,7 @@ source $::env(FLOW_SCRIPTS)/clock_nets.tcl
 
 # Stop early if a setting is missing
 foreach setting {ECO_SLOW_RULES ECO_FAST_RULES ECO_CUT_RESISTANCE ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_REPAIR_TNS
-        ECO_ANTENNA_ROUNDS ECO_ANTENNA_MARGIN ECO_GRT_ANTENNA_ITERATIONS ECO_GRT_ANTENNA_MARGIN ECO_CHAIN_MIN_BUFFERS ECO_CHAIN_MAX_LOADS ECO_CHAIN_FANOUT ECO_CHAIN_BUFFER ECO_SKEW_LAUNCH_SLACK ECO_SKEW_BUFFER ECO_ROUTE_REPEATER_SPACING ECO_ROUTE_REPEATER_CLEARANCE ECO_ROUTE_REPEATER
+        ECO_ANTENNA_ROUNDS ECO_ANTENNA_MARGIN ECO_GRT_ANTENNA_ITERATIONS ECO_GRT_ANTENNA_MARGIN ECO_CHAIN_MIN_BUFFERS ECO_CHAIN_MAX_LOADS ECO_CHAIN_FANOUT ECO_CHAIN_BUFFER ECO_SKEW_LAUNCH_SLACK ECO_SKEW_BUFFER ECO_SKEW_SECOND_SLACK ECO_GLOBAL_REPAIR ECO_ROUTE_REPEATER_SPACING ECO_ROUTE_REPEATER_CLEARANCE ECO_ROUTE_REPEATER
         HOLD_SLACK_MARGIN DETAILED_ROUTE_END_ITERATION} {
     if {![info exists ::env($setting)]} {
         utl::error FLW 710 "$setting is not set, see flow/settings_eco.mk"
@@ -73,7 +73,7 @@ set antennas_before [check_antennas]
 set drc_before [router_violations $::env(REPORTS_DIR)/detail_route_drc.rpt]
 step_done "Extraction and report before repair" $start
 
-# Record every instance and the pins of every signal net
+# Record the pins of every signal net
 proc net_pins {block} {
     set pins_of_net [dict create]
     foreach net [$block getNets] {
@@ -89,11 +89,40 @@ proc net_pins {block} {
     }
     return $pins_of_net
 }
-set start [clock seconds]
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+
+# Record every instance's master and place
+proc cell_record {block} {
+    set record [dict create]
+    foreach inst [$block getInsts] {
+        dict set record [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $record
 }
+
+# Legalize the cells that are new or resized since a record
+# Every other placed cell is locked for the legalizer, so that routed neighbours stay where they are. The count of locked cells is returned.
+proc legalize_new {block record} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        if {![dict exists $record $name]} continue
+        if {[lindex [dict get $record $name] 0] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    return [llength $locked]
+}
+
+# Record every instance and net
+set start [clock seconds]
+set cells_before [cell_record $block]
 set pins_before [net_pins $block]
 step_done "Netlist record" $start
 
@@ -239,42 +268,45 @@ step_done "Chain rebuild" $start
 # Nets between the two logic channels cross a macro row, and their routes ran up to 2,800 um around it for 460 um between the pins (run eco-11). Their loads saw up to 2.6 ns of slew, while slew repair, which buffers along the Steiner tree of the pins, saw short nets and put its buffers over the macros. Each such net gets repeaters along the tree of its old route, off the macros.
 set start [clock seconds]
 
-# Read the pins over the slew limit from the report before repair
+# Read the nets over the slew limit from a report of the measure step, once each
 # The report must hold every pin that the count gives, or the step stops.
-set report_name $::env(REPORTS_DIR)/eco_electrical_before.rpt
-set report_file [open $report_name]
-set section ""
-set slew_pins {}
-foreach line [split [read $report_file] "\n"] {
-    if {$line eq "max slew" || $line eq "max capacitance"} {
-        set section $line
-        continue
+proc slew_nets {label expected} {
+    set report_name $::env(REPORTS_DIR)/eco_electrical_$label.rpt
+    set report_file [open $report_name]
+    set section ""
+    set slew_pins {}
+    foreach line [split [read $report_file] "\n"] {
+        if {$line eq "max slew" || $line eq "max capacitance"} {
+            set section $line
+            continue
+        }
+        if {$section eq "max slew" && [regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin_name]} {
+            lappend slew_pins $pin_name
+        }
     }
-    if {$section eq "max slew" && [regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin_name]} {
-        lappend slew_pins $pin_name
+    close $report_file
+    if {[llength $slew_pins] != $expected} {
+        utl::error FLW 735 "[llength $slew_pins] slew pins read from $report_name, $expected counted"
     }
-}
-close $report_file
-if {[llength $slew_pins] != [dict get $before slew_pins]} {
-    utl::error FLW 735 "[llength $slew_pins] slew pins read from $report_name, [dict get $before slew_pins] counted"
-}
 
-# Find their nets, once each
-set slew_nets [dict create]
-set unknown_pins 0
-foreach pin_name $slew_pins {
-    set pin [get_pins -quiet $pin_name]
-    if {[llength $pin] != 1} {
-        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    set nets [dict create]
+    set unknown_pins 0
+    foreach pin_name $slew_pins {
+        set pin [get_pins -quiet $pin_name]
+        if {[llength $pin] != 1} {
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+        }
+        if {[llength $pin] != 1} {
+            incr unknown_pins
+            continue
+        }
+        set net [get_nets -of_objects $pin]
+        dict set nets [[sta::sta_to_db_net $net] getName] $net
     }
-    if {[llength $pin] != 1} {
-        incr unknown_pins
-        continue
-    }
-    set net [get_nets -of_objects $pin]
-    dict set slew_nets [[sta::sta_to_db_net $net] getName] $net
+    utl::info FLW 736 "$label: [dict size $nets] nets over the slew limit, $unknown_pins report pins not found"
+    return $nets
 }
-utl::info FLW 736 "[dict size $slew_nets] nets over the slew limit, $unknown_pins report pins not found"
+set slew_nets [slew_nets before [dict get $before slew_pins]]
 
 # Collect the macros' outlines, widened by a clearance
 set clearance [expr {$::env(ECO_ROUTE_REPEATER_CLEARANCE) * $dbu}]
@@ -296,8 +328,33 @@ proc over_macro {x y boxes} {
     return 0
 }
 
+# Join segments into a graph of points
+# Segments are joined where their points meet, and a segment is split where another one ends on it.
+proc join_segments {segments points} {
+    set edges [dict create]
+    foreach segment $segments {
+        lassign $segment x1 y1 x2 y2
+        set on_segment {}
+        dict for {point unused} $points {
+            lassign $point x y
+            if {$x >= min($x1, $x2) && $x <= max($x1, $x2) && $y >= min($y1, $y2) && $y <= max($y1, $y2)} {
+                lappend on_segment [list $x $y [expr {abs($x - $x1) + abs($y - $y1)}]]
+            }
+        }
+        set on_segment [lsort -integer -index 2 $on_segment]
+        for {set index 1} {$index < [llength $on_segment]} {incr index} {
+            lassign [lindex $on_segment [expr {$index - 1}]] xa ya
+            lassign [lindex $on_segment $index] xb yb
+            set length [expr {abs($xb - $xa) + abs($yb - $ya)}]
+            dict lappend edges "$xa $ya" [list "$xb $yb" $length]
+            dict lappend edges "$xb $yb" [list "$xa $ya" $length]
+        }
+    }
+    return $edges
+}
+
 # Build the graph of a net's routed wire
-# The detailed router writes each segment as a path of its own, so the segments are joined where their points meet or share a pin, and a segment is split where another one ends on it.
+# The detailed router writes each segment as a path of its own, so its segments are joined, and so are the points on each pin.
 proc wire_graph {db_net} {
     set segments {}
     set points [dict create]
@@ -322,27 +379,7 @@ proc wire_graph {db_net} {
             set y $next_y
         }
     }
-
-    # Join the points along each segment
-    set edges [dict create]
-    foreach segment $segments {
-        lassign $segment x1 y1 x2 y2
-        set on_segment {}
-        dict for {point unused} $points {
-            lassign $point x y
-            if {$x >= min($x1, $x2) && $x <= max($x1, $x2) && $y >= min($y1, $y2) && $y <= max($y1, $y2)} {
-                lappend on_segment [list $x $y [expr {abs($x - $x1) + abs($y - $y1)}]]
-            }
-        }
-        set on_segment [lsort -integer -index 2 $on_segment]
-        for {set index 1} {$index < [llength $on_segment]} {incr index} {
-            lassign [lindex $on_segment [expr {$index - 1}]] xa ya
-            lassign [lindex $on_segment $index] xb yb
-            set length [expr {abs($xb - $xa) + abs($yb - $ya)}]
-            dict lappend edges "$xa $ya" [list "$xb $yb" $length]
-            dict lappend edges "$xb $yb" [list "$xa $ya" $length]
-        }
-    }
+    set edges [join_segments $segments $points]
 
     # Join the points on each pin, since a route may leave a pin at another place than it enters
     foreach iterm [$db_net getITerms] {
@@ -360,6 +397,31 @@ proc wire_graph {db_net} {
         }
     }
     return $edges
+}
+
+# Build the graph of a net's global route
+# Each guide covers a row or a column of routing cells on one layer, so it becomes the segment between the centres of its end cells. A via's guide covers one cell and becomes a point there.
+proc guide_graph {db_net} {
+    set segments {}
+    set points [dict create]
+    foreach guide [$db_net getGuides] {
+        set box [$guide getBox]
+        set half [expr {min([$box dx], [$box dy]) / 2}]
+        if {[$box dx] >= [$box dy]} {
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set segment [list [expr {[$box xMin] + $half}] $y [expr {[$box xMax] - $half}] $y]
+        } else {
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set segment [list $x [expr {[$box yMin] + $half}] $x [expr {[$box yMax] - $half}]]
+        }
+        lassign $segment x1 y1 x2 y2
+        dict set points "$x1 $y1" 1
+        dict set points "$x2 $y2" 1
+        if {$x1 != $x2 || $y1 != $y2} {
+            lappend segments $segment
+        }
+    }
+    return [join_segments $segments $points]
 }
 
 # Find the graph's point nearest to a place
@@ -437,21 +499,12 @@ proc below {parent point top} {
     }
 }
 
-# Place repeaters on each net's routed tree, from the loads back to the driver
-# A repeater stands wherever the route from the driver passes a whole multiple of the spacing, and it drives every load, or later repeater, below that place on the tree.
-set spacing [expr {$::env(ECO_ROUTE_REPEATER_SPACING) * $dbu}]
-set step [expr {10 * $dbu}]
-set route_repeaters 0
-set repeated_nets 0
-dict for {name net} $slew_nets {
-    set db_net [sta::sta_to_db_net $net]
-    if {[dict exists $clock_guides $name]} continue
-    set driver [$db_net getFirstOutput]
-    if {$driver eq "NULL" || [$db_net getWire] eq "NULL"} {
-        utl::info FLW 737 "$name: no driving cell or no wire, left to slew repair"
-        continue
-    }
-    set edges [wire_graph $db_net]
+# Place repeaters on a net's tree, from the loads back to the driver
+# A repeater stands wherever the route from the driver passes a whole multiple of the spacing, and it drives every load, or later repeater, below that place on the tree. The count of repeaters placed is returned.
+set ::spacing [expr {$::env(ECO_ROUTE_REPEATER_SPACING) * $dbu}]
+set ::step [expr {10 * $dbu}]
+proc place_repeaters {name net edges driver} {
+    global spacing step macro_boxes dbu
     lassign [$driver getAvgXY] found driver_x driver_y
     set source [nearest_point $edges $driver_x $driver_y]
     lassign [route_tree $edges $source] distance parent
@@ -471,7 +524,9 @@ dict for {name net} $slew_nets {
         dict lappend pending $point $pin
         set farthest [expr {max($farthest, [dict get $distance $point])}]
     }
-    if {[dict size $pending] == 0 || $farthest < $spacing} continue
+    if {[dict size $pending] == 0 || $farthest < $spacing} {
+        return 0
+    }
 
     # Find the places where the route to a load passes a multiple of the spacing
     set cuts [dict create]
@@ -523,9 +578,26 @@ dict for {name net} $slew_nets {
         dict lappend pending $point {*}[get_pins -of_objects $buffer -filter "direction == input"]
         incr placed
     }
-    incr route_repeaters $placed
-    incr repeated_nets
     utl::info FLW 740 [format "%s: %d repeaters, %.0f um of route to the farthest load" $name $placed [expr {double($farthest) / $dbu}]]
+    return $placed
+}
+
+# Repeat each net over the slew limit along its routed wire
+set route_repeaters 0
+set repeated_nets 0
+dict for {name net} $slew_nets {
+    set db_net [sta::sta_to_db_net $net]
+    if {[dict exists $clock_guides $name]} continue
+    set driver [$db_net getFirstOutput]
+    if {$driver eq "NULL" || [$db_net getWire] eq "NULL"} {
+        utl::info FLW 737 "$name: no driving cell or no wire, left to slew repair"
+        continue
+    }
+    set placed [place_repeaters $name $net [wire_graph $db_net] $driver]
+    if {$placed > 0} {
+        incr route_repeaters $placed
+        incr repeated_nets
+    }
 }
 utl::info FLW 741 "$route_repeaters repeaters on $repeated_nets nets"
 step_done "Route repeaters" $start
@@ -538,23 +610,26 @@ set start [clock seconds]
 # The endpoints are those below the setup margin, since the reroute moves each path. Delaying the gate copies of the three failing endpoints only left three other rotator endpoints at up to -0.08 ns after the reroute (run eco-13).
 set endpoints {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)] {
-    lappend endpoints [get_property $path_end endpoint]
+    lappend endpoints [list [get_property $path_end endpoint] [get_property $path_end slack]]
 }
 
 # Find the clock gate copy of each endpoint register
 set skew_targets [dict create]
-foreach endpoint $endpoints {
+foreach record $endpoints {
+    lassign $record endpoint slack
     set capture_pin [get_pins -of_objects [get_cells -of_objects $endpoint] -filter "lib_pin_name == CLK"]
     if {[llength $capture_pin] != 1} continue
     set driver_pin [get_pins -of_objects [get_nets -of_objects $capture_pin] -filter "direction == output"]
     if {[llength $driver_pin] != 1} continue
     set gate [get_cells -of_objects $driver_pin]
-    if {[string match *sdlclkp* [get_property $gate ref_name]]} {
-        dict set skew_targets $gate [get_full_name $endpoint]
+    if {![string match *sdlclkp* [get_property $gate ref_name]]} continue
+    if {![dict exists $skew_targets $gate] || $slack < [lindex [dict get $skew_targets $gate] 1]} {
+        dict set skew_targets $gate [list [get_full_name $endpoint] $slack]
     }
 }
 set skew_buffers 0
-dict for {gate endpoint_name} $skew_targets {
+dict for {gate target} $skew_targets {
+    lassign $target endpoint_name slack
     # Find the worst setup slack of the paths that the gate copy's registers launch
     set gate_name [get_full_name $gate]
     set gated_clock [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]
@@ -568,13 +643,20 @@ dict for {gate endpoint_name} $skew_targets {
         utl::info FLW 723 "$gate_name: clock of $endpoint_name left alone, with $launch_slack ns on the paths that its registers launch"
         continue
     }
+
+    # Insert one buffer, or two where the endpoint fails
+    # One buffer took the worst rotator endpoint from -0.069 ns at the stage's input to -0.024 ns after it (run eco-14).
+    set count [expr {$slack < $::env(ECO_SKEW_SECOND_SLACK) ? 2 : 1}]
     set gate_clock [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
-    set buffer_name "[file tail $gate_name]_skew"
-    insert_buffer -buffer_cell $::env(ECO_SKEW_BUFFER) -load_pins $gate_clock -buffer_name $buffer_name -net_name ${buffer_name}_net
-    incr skew_buffers
-    utl::info FLW 724 "$gate_name: clock of $endpoint_name delayed by a $::env(ECO_SKEW_BUFFER), with $launch_slack ns on the paths that its registers launch"
+    for {set index 1} {$index <= $count} {incr index} {
+        set buffer_name "[file tail $gate_name]_skew$index"
+        insert_buffer -buffer_cell $::env(ECO_SKEW_BUFFER) -load_pins $gate_clock -buffer_name $buffer_name -net_name ${buffer_name}_net
+        incr skew_buffers
+    }
+    utl::info FLW 724 [format "%s: clock of %s at %.3f ns delayed by %d %s, with %.3f ns on the paths that its registers launch" \
+        $gate_name $endpoint_name $slack $count $::env(ECO_SKEW_BUFFER) $launch_slack]
 }
-utl::info FLW 725 "$skew_buffers clock gate copies delayed"
+utl::info FLW 725 "[dict size $skew_targets] clock gate copies considered, $skew_buffers delay buffers inserted"
 step_done "Capture clock delay" $start
 
 # Keep every hold buffer and delay cell through the repair
@@ -632,23 +714,8 @@ utl::info FLW 719 "$removed_diodes antenna diodes removed, [dict size $clock_dio
 step_done "Diode removal" $start
 
 # Legalize the new and resized cells only
-# Every other placed cell is locked for the legalizer, so that routed neighbours stay where they are.
 set start [clock seconds]
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    set name [$inst getName]
-    if {![dict exists $cells_before $name]} continue
-    if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+set locked_count [legalize_new $block $cells_before]
 step_done "Legalization" $start
 
 # Find the cells that are new, resized or moved, and the removed ones
@@ -668,7 +735,7 @@ foreach name [dict keys $cells_before] {
         incr removed_cells
     }
 }
-utl::info FLW 706 "[llength $locked] cells held in place, [llength $changed_cells] new, resized or moved, $removed_cells removed"
+utl::info FLW 706 "$locked_count cells held in place, [llength $changed_cells] new, resized or moved, $removed_cells removed"
 
 # Find every net whose pins changed or moved
 set start [clock seconds]
@@ -719,6 +786,78 @@ if {$unguided > 0} {
     utl::error FLW 712 "$unguided changed nets have no route guides"
 }
 step_done "Global routing" $start
+
+# Buffer the long detours of the global routes
+# The stage's global routing takes other nets between the logic channels around the middle macro row than the earlier routing did, since the column gaps there are full. After run eco-14 the worst slew was 3.30 ns on such a route, 363 of the 470 pins over the slew limit were antenna diodes on such routes, and the least SRAM read slack fell to 0.05 ns on one (run signoff-10). Each net over the slew limit on its global route gets repeaters along the tree of its guides, off the macros, and is routed again.
+set start [clock seconds]
+estimate_parasitics -global_routing
+set global_figures [measure global]
+set cells_routed [cell_record $block]
+set pins_routed [net_pins $block]
+global_route -start_incremental
+set guide_repeaters 0
+set guided_nets 0
+dict for {name net} [slew_nets global [dict get $global_figures slew_pins]] {
+    if {[dict exists $clock_guides $name]} continue
+    set db_net [sta::sta_to_db_net $net]
+    set driver [$db_net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$db_net getGuides]] == 0} {
+        utl::info FLW 743 "$name: no driving cell or no guides, left to slew repair"
+        continue
+    }
+    set placed [place_repeaters $name $net [guide_graph $db_net] $driver]
+    if {$placed > 0} {
+        incr guide_repeaters $placed
+        incr guided_nets
+    }
+}
+legalize_new $block $cells_routed
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_repeaters.rpt
+utl::info FLW 744 "$guide_repeaters repeaters on $guided_nets nets along their global routes"
+
+# Repair slew and capacitance on the global routes, with the hold cells kept and scan and test mode free
+# Repair routes the nets that it changes itself, and the legalized cells are routed again.
+if {$::env(ECO_GLOBAL_REPAIR)} {
+    estimate_parasitics -global_routing
+    foreach inst $hold_cells {
+        $inst setDoNotTouch 1
+    }
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+    foreach inst $hold_cells {
+        $inst setDoNotTouch 0
+    }
+    global_route -start_incremental
+    legalize_new $block $cells_routed
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_repair.rpt
+}
+
+# Check that every net whose pins changed since global routing has guides
+set unguided 0
+dict for {name pins} [net_pins $block] {
+    if {[dict exists $pins_routed $name] && [dict get $pins_routed $name] eq $pins} continue
+    set net [$block findNet $name]
+    if {[llength $pins] >= 2 && [llength [$net getGuides]] == 0} {
+        utl::warn FLW 711 "$name has no route guides"
+        incr unguided
+    }
+}
+if {$unguided > 0} {
+    utl::error FLW 712 "$unguided changed nets have no route guides"
+}
+estimate_parasitics -global_routing
+set repeated_figures [measure repeated]
+
+# Add the cells that the step changed to those of the stage
+dict for {name record} [cell_record $block] {
+    if {![dict exists $cells_routed $name] || [dict get $cells_routed $name] ne $record} {
+        lappend changed_cells [$block findInst $name]
+    }
+}
+step_done "Repeaters on global routes" $start
 
 # Repair antennas on the new global routes
 # Without this repair detailed routing inherits every antenna that the new routes make. Detailed routes differ from the global ones, so the repair works below each ratio by the margin set.
@@ -860,10 +999,15 @@ set rows {
     slew_pins "Pins over the slew limit" %d
     cap_pins "Pins over the capacitance limit" %d
 }
-puts [format "%-34s %12s %12s" Figure Before After]
+# The middle columns estimate the global routes before and after their repeaters and repair.
+puts [format "%-34s %12s %12s %12s %12s" Figure Before Global Repeated After]
 foreach {key title number} $rows {
-    puts [format "%-34s %12s %12s" $title [format $number [dict get $before $key]] [format $number [dict get $after $key]]]
+    set figures {}
+    foreach column [list $before $global_figures $repeated_figures $after] {
+        lappend figures [format $number [dict get $column $key]]
+    }
+    puts [format "%-34s %12s %12s %12s %12s" $title {*}$figures]
 }
-puts [format "%-34s %12d %12d" "Router violations" $drc_before $drc_after]
-puts [format "%-34s %12d %12d" "Antenna nets" $antennas_before $antennas_after]
+puts [format "%-34s %12d %12s %12s %12d" "Router violations" $drc_before - - $drc_after]
+puts [format "%-34s %12d %12s %12s %12d" "Antenna nets" $antennas_before - - $antennas_after]
 utl::info FLW 709 "ECO stage took [expr {([clock seconds] - $stage_start) / 60}] min"
