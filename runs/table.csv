@@ -41,3 +41,5 @@ eco-13,ce0e8c4,ECO stage with route repeaters on the routed tree and delayed cap
 signoff-9,ce0e8c4,full sign-off with the ECO stage of eco-13,-0.085,-0.156,0.093,0,0,896891,102724
 eco-14,6f0b7fb,ECO stage with diodes only and delayed clocks for every endpoint below the setup margin,-0.024,-0.020,0.077,0,0,,
 signoff-10,6f0b7fb,full sign-off with the ECO stage of eco-14,-0.024,-0.024,0.097,0,0,912541,102724
+eco-15,5720587,ECO stage with repeaters and slew repair on its own global routes and two delay buffers for failing endpoints,-0.068,-0.070,0.084,0,0,,
+signoff-11,5720587,full sign-off with the ECO stage of eco-15 (copy outside the checkout; lock not compared),-0.068,-0.068,0.088,0,0,914966,102724
