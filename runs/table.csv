@@ -43,3 +43,6 @@ eco-14,6f0b7fb,ECO stage with diodes only and delayed clocks for every endpoint 
 signoff-10,6f0b7fb,full sign-off with the ECO stage of eco-14,-0.024,-0.024,0.097,0,0,912541,102724
 eco-15,5720587,ECO stage with repeaters and slew repair on its own global routes and two delay buffers for failing endpoints,-0.068,-0.070,0.084,0,0,,
 signoff-11,5720587,full sign-off with the ECO stage of eco-15 (copy outside the checkout; lock not compared),-0.068,-0.068,0.088,0,0,914966,102724
+eco-16,74c1aef,trial: ECO stage of eco-15 with clock leaves split (stopped in detailed routing; hold -0.079 ns at ff on the global routes),,,,,,,
+eco-17,2bb3cd1,trial: ECO stage with repeaters by route length and setup repair on the global routes (SRAM read path -0.074 ns; hold -0.007 ns at ff),-0.074,-0.070,-0.007,0,0,,
+signoff-12,5720587,full sign-off with the ECO stage of eco-15 in the checkout of 5ffc6a9,-0.068,-0.068,0.088,0,0,914966,102724
