@@ -165,8 +165,14 @@ Open, each with a row in `signoff/pending`, figures from `signoff-12`:
   copies of their drivers) moved the registers' clocks after hold repair, and
   the estimate on the global routes then missed hold by 0.079 ns, so it was
   stopped. `core_clk`'s port skew is 0.89 ns against 0.5 ns (0.51 ns at the
-  typical corner), where `soft_out`'s registers sit on leaves 1.1 ns apart. Moving them to new leaves broke
-  `soft_ready`'s input setup by 1.39 ns (run `eco-6`) and is not in the flow.
+  typical corner). Twenty of `soft_out`'s registers hang on a branch of the
+  register tree where one `clkbuf_16` drives 0.49 pF at 0.65 ns of slew and
+  the next buffer takes 1.21 ns at the slow corner (`signoff-12`,
+  `runs/excerpts/signoff-12-soft-ready.txt`), so they
+  arrive 1.1 ns after the other port registers. `soft_ready`'s path to them
+  carries a 1.44 ns delay cell for its hold against that late clock. Moving
+  them to new leaves broke `soft_ready`'s input setup by 1.39 ns (run
+  `eco-6`), and that branch was not rebuilt.
 - Antennas: 124 nets, after three rounds of diodes at the ECO stage's own
   global routes left 33. The stage places diodes only, since the detailed
   router did not keep many of the jumpers that the global router planned
