@@ -47,8 +47,16 @@ export ECO_ROUTE_REPEATER_SPACING = 900
 export ECO_ROUTE_REPEATER_CLEARANCE = 10
 export ECO_ROUTE_REPEATER = sky130_fd_sc_hd__buf_8
 
-# Slew and capacitance repair on the stage's global routes after their repeaters, 1 to run it
+# Setup slack in ns below which a net is left without repeaters for its route length alone
+# In run eco-17 three such repeaters on a net of the read path of u_burst_ram_5 took 1.5 ns, and the path, which had 0.06 ns, missed by 0.074 ns. Setup repair on the global routes works on such nets instead.
+export ECO_LENGTH_SLACK = 0.5
+
+# Slew, capacitance, setup and hold repair on the stage's global routes after their repeaters, 1 to run it
 export ECO_GLOBAL_REPAIR = 1
+
+# Hold margin of the repair on the global routes, in ns
+# The estimate on the global routes read hold at ff_n40C_1v95 0.115 ns lower than the extraction after detailed routing (-0.031 ns against +0.084 ns in run eco-15), so a small margin serves there.
+export ECO_GRT_HOLD_MARGIN = 0.02
 
 # Hold margin of the test-mode repair on the routed database, in ns
 # That repair works on extracted parasitics, and the stage's reroute then moves each net's delay by some tens of picoseconds.

@@ -6,7 +6,7 @@ source $::env(FLOW_SCRIPTS)/clock_nets.tcl
 
 # Stop early if a setting is missing
 foreach setting {ECO_SLOW_RULES ECO_FAST_RULES ECO_CUT_RESISTANCE ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_REPAIR_TNS
-        ECO_ANTENNA_ROUNDS ECO_ANTENNA_MARGIN ECO_GRT_ANTENNA_ITERATIONS ECO_GRT_ANTENNA_MARGIN ECO_CHAIN_MIN_BUFFERS ECO_CHAIN_MAX_LOADS ECO_CHAIN_FANOUT ECO_CHAIN_BUFFER ECO_SKEW_LAUNCH_SLACK ECO_SKEW_BUFFER ECO_SKEW_SECOND_SLACK ECO_GLOBAL_REPAIR ECO_ROUTE_REPEATER_SPACING ECO_ROUTE_REPEATER_CLEARANCE ECO_ROUTE_REPEATER
+        ECO_ANTENNA_ROUNDS ECO_ANTENNA_MARGIN ECO_GRT_ANTENNA_ITERATIONS ECO_GRT_ANTENNA_MARGIN ECO_CHAIN_MIN_BUFFERS ECO_CHAIN_MAX_LOADS ECO_CHAIN_FANOUT ECO_CHAIN_BUFFER ECO_SKEW_LAUNCH_SLACK ECO_SKEW_BUFFER ECO_SKEW_SECOND_SLACK ECO_GLOBAL_REPAIR ECO_GRT_HOLD_MARGIN ECO_LENGTH_SLACK ECO_ROUTE_REPEATER_SPACING ECO_ROUTE_REPEATER_CLEARANCE ECO_ROUTE_REPEATER
         HOLD_SLACK_MARGIN DETAILED_ROUTE_END_ITERATION} {
     if {![info exists ::env($setting)]} {
         utl::error FLW 710 "$setting is not set, see flow/settings_eco.mk"
@@ -789,35 +789,75 @@ step_done "Global routing" $start
 
 # Buffer the long detours of the global routes
 # The stage's global routing takes other nets between the logic channels around the middle macro row than the earlier routing did, since the column gaps there are full. After run eco-14 the worst slew was 3.30 ns on such a route, 363 of the 470 pins over the slew limit were antenna diodes on such routes, and the least SRAM read slack fell to 0.05 ns on one (run signoff-10). Each net over the slew limit on its global route gets repeaters along the tree of its guides, off the macros, and is routed again.
+# The global routes' parasitics miss some detours. In run eco-15 an SRAM address net within the slew limit on its global route took 3,300 um of wire for 500 um between its pins after detailed routing, with 3.58 ns at the SRAM pin. So every net whose guides run as long as the repeater spacing is taken too, where its setup slack allows repeaters. In run eco-17, three repeaters on such a net of the read path of u_burst_ram_5 took 1.5 ns, and that path missed setup by 0.074 ns.
 set start [clock seconds]
 estimate_parasitics -global_routing
 set global_figures [measure global]
 set cells_routed [cell_record $block]
 set pins_routed [net_pins $block]
-global_route -start_incremental
-set guide_repeaters 0
-set guided_nets 0
-dict for {name net} [slew_nets global [dict get $global_figures slew_pins]] {
-    if {[dict exists $clock_guides $name]} continue
-    set db_net [sta::sta_to_db_net $net]
-    set driver [$db_net getFirstOutput]
-    if {$driver eq "NULL" || [llength [$db_net getGuides]] == 0} {
-        utl::info FLW 743 "$name: no driving cell or no guides, left to slew repair"
-        continue
-    }
-    set placed [place_repeaters $name $net [guide_graph $db_net] $driver]
-    if {$placed > 0} {
-        incr guide_repeaters $placed
-        incr guided_nets
-    }
-}
-legalize_new $block $cells_routed
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_repeaters.rpt
-utl::info FLW 744 "$guide_repeaters repeaters on $guided_nets nets along their global routes"
 
-# Repair slew and capacitance on the global routes, with the hold cells kept and scan and test mode free
-# Repair routes the nets that it changes itself, and the legalized cells are routed again.
+# Find the signal nets whose guides run as long as the spacing, with the setup slack set
+proc long_nets {block} {
+    global spacing dbu
+    set nets [dict create]
+    set critical 0
+    foreach db_net [$block getNets] {
+        if {[$db_net isSpecial] || [$db_net getSigType] ne "SIGNAL"} continue
+        set length 0
+        foreach guide [$db_net getGuides] {
+            set box [$guide getBox]
+            incr length [expr {max([$box dx], [$box dy])}]
+        }
+        if {$length < $spacing} continue
+        if {[$db_net getFirstOutput] eq "NULL"} continue
+        set net [get_nets [$db_net getName]]
+        set slack [get_property [get_pins -of_objects $net -filter "direction == output"] slack_max]
+        if {$slack ne "" && $slack < $::env(ECO_LENGTH_SLACK)} {
+            incr critical
+            continue
+        }
+        dict set nets [$db_net getName] $net
+    }
+    utl::info FLW 749 "[dict size $nets] nets with guides of [expr {$spacing / $dbu}] um or more, $critical more left alone for their setup slack"
+    return $nets
+}
+
+# Place repeaters along the global routes of the nets given, and route them again
+proc repeat_global {block candidates cells_routed} {
+    global clock_guides
+    global_route -start_incremental
+    set placed_total 0
+    set nets 0
+    dict for {name net} $candidates {
+        if {[dict exists $clock_guides $name]} continue
+        set db_net [sta::sta_to_db_net $net]
+        if {[$db_net getSigType] ne "SIGNAL"} continue
+        set driver [$db_net getFirstOutput]
+        if {$driver eq "NULL" || [llength [$db_net getGuides]] == 0} {
+            utl::info FLW 743 "$name: no driving cell or no guides, left to slew repair"
+            continue
+        }
+        set placed [place_repeaters $name $net [guide_graph $db_net] $driver]
+        if {$placed > 0} {
+            incr placed_total $placed
+            incr nets
+        }
+    }
+    legalize_new $block $cells_routed
+    global_route -end_incremental
+    utl::info FLW 744 "$placed_total repeaters on $nets nets along their global routes"
+}
+
+# Repeat the nets over the slew limit and the long ones
+set candidates [dict merge [long_nets $block] [slew_nets global [dict get $global_figures slew_pins]]]
+repeat_global $block $candidates $cells_routed
+
+# Repair on the global routes, with the hold cells kept and scan and test mode free for slew and capacitance
+# Repair routes the nets that it changes itself, and the legalized cells are routed again after each repair.
+# Repair's buffers take new global routes, and in run eco-17 some of them ran 3,000 um for 550 um between the pins and missed the slew limit after detailed routing by up to 0.5 ns. So the long nets get repeaters once more after slew repair.
+# In run eco-15 the estimate on the global routes missed setup by 0.093 ns on 6 endpoints, and the rotator endpoint of engine 0 missed by 0.068 ns after detailed routing, so setup is repaired here as the global routing stage does. Setup repair sped up the input soft_ready's path in run eco-17, which then missed hold by 0.007 ns at ff_n40C_1v95, so hold repair follows it.
 if {$::env(ECO_GLOBAL_REPAIR)} {
+    # Repair slew and capacitance
     estimate_parasitics -global_routing
     foreach inst $hold_cells {
         $inst setDoNotTouch 1
@@ -827,12 +867,32 @@ if {$::env(ECO_GLOBAL_REPAIR)} {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
+    global_route -start_incremental
+    legalize_new $block $cells_routed
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_repair.rpt
+
+    # Repeat the long nets again
+    estimate_parasitics -global_routing
+    repeat_global $block [long_nets $block] $cells_routed
+
+    # Repair setup
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS)
     foreach inst $hold_cells {
         $inst setDoNotTouch 0
     }
     global_route -start_incremental
     legalize_new $block $cells_routed
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_repair.rpt
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_setup.rpt
+
+    # Repair hold with scan enable free
+    estimate_parasitics -global_routing
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $::env(ECO_GRT_HOLD_MARGIN)
+    set_case_analysis 0 [get_ports scan_en]
+    global_route -start_incremental
+    legalize_new $block $cells_routed
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_hold.rpt
 }
 
 # Check that every net whose pins changed since global routing has guides
