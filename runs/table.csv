@@ -46,3 +46,10 @@ signoff-11,5720587,full sign-off with the ECO stage of eco-15 (copy outside the 
 eco-16,74c1aef,trial: ECO stage of eco-15 with clock leaves split (stopped in detailed routing; hold -0.079 ns at ff on the global routes),,,,,,,
 eco-17,2bb3cd1,trial: ECO stage with repeaters by route length and setup repair on the global routes (SRAM read path -0.074 ns; hold -0.007 ns at ff),-0.074,-0.070,-0.007,0,0,,
 signoff-12,5720587,full sign-off with the ECO stage of eco-15 in the checkout of 5ffc6a9,-0.068,-0.068,0.088,0,0,914966,102724
+eco-18,c3763ea,ECO stage with repeaters on global routes of 900 um and slew setup and hold repair on the global routes,0.066,0.000,-0.010,0,0,,
+eco-19,ec1589a,trial: ECO stage of eco-18 with one antenna round after detailed routing (antenna nets 10; clock nets rerouted; hold -0.393 ns),-0.102,-0.450,-0.393,0,0,,
+eco-20,91d5199,trial: repeaters on the diodes' detours and hold repair at 0.1 ns on the global routes (stopped; setup -0.40 ns on the global routes),,,,,,,
+eco-21,f80aa8a,trial: repeaters on the diodes' detours and an antenna round with hold repair and clock nets kept (stopped with EST-0104),,,,,,,
+signoff-13,c3763ea,full sign-off with the ECO stage of eco-18 (FAIL on the stale slack pending row only),0.066,0.000,0.021,0,0,917032,102724
+signoff-13-slack,c3763ea,slack check alone on the layout of signoff-13 with the slack pending row removed,,,,,,,
+eco-22,59c7464,trial: repeaters on the diodes' detours on placement parasitics (stopped with GRT-0116 congestion),,,,,,,
