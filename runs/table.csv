@@ -53,3 +53,5 @@ eco-21,f80aa8a,trial: repeaters on the diodes' detours and an antenna round with
 signoff-13,c3763ea,full sign-off with the ECO stage of eco-18 (FAIL on the stale slack pending row only),0.066,0.000,0.021,0,0,917032,102724
 signoff-13-slack,c3763ea,slack check alone on the layout of signoff-13 with the slack pending row removed,,,,,,,
 eco-22,59c7464,trial: repeaters on the diodes' detours on placement parasitics (stopped with GRT-0116 congestion),,,,,,,
+eco-23,98b63c5,trial: antenna round with hold repair on extracted parasitics and clock nets kept (stopped with GRT-0232 in the round's incremental global routing),,,,,,,
+antenna-1,1ada91d,trial: antenna stage on the routed database of eco-18 in a session of its own (crashed in RepairAntennas::setDiodeLoc),,,,,,,

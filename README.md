@@ -37,8 +37,9 @@ the net's setup slack allows, and repairs slew, setup and hold on its global
 routes. Against `signoff-12`, func setup goes from -0.068 ns to +0.066 ns, the
 slew misses fall from 154 to 133 pins, the capacitance misses from 3 to 2 and
 the antenna nets from 124 to 117, while hold at the fast corner in shift and
-capture narrows from +0.088 ns to +0.021 ns. Four more runs of the stage were
-trials (`eco-19` to `eco-22`), each with a record in `runs/`. `runs/signoff-13.rst` gives the figures. Each figure below
+capture narrows from +0.088 ns to +0.021 ns. Five more runs of the stage and one
+of an antenna stage after it were trials (`eco-19` to `eco-23`,
+`antenna-1`), each with a record in `runs/`. `runs/signoff-13.rst` gives the figures. Each figure below
 names its run, and `runs/table.csv` gives the commit each run was made from.
 
 **RTL freeze** is declared at commit `06151ad`, and every run from `place-4`
@@ -169,8 +170,12 @@ Open, each with a row in `signoff/pending`, figures from `signoff-13`:
   (308 nets with jumpers in run `signoff-9`). One round of diodes on the
   routed wires after detailed routing took the nets to 10 and routed clean in
   8 iterations, but it gave clock nets new diodes and new global routes, and
-  hold then missed by 0.39 ns (run `eco-19`), so no round runs after detailed
-  routing in this state.
+  hold then missed by 0.39 ns (run `eco-19`). A round that keeps the clock
+  nets' guides and first repairs hold on extracted parasitics stopped with
+  GRT-0232 in the incremental global routing of its one hold cell (run
+  `eco-23`), and the same repair in a stage of its own, on the routed
+  database, crashed in its diode placement (run `antenna-1`), so no round runs
+  after detailed routing in this state.
 - Release 1.0 waits for SIGNOFF PASS.
 
 Noticed and left alone: synthesis merged the six pages' write-data and
