@@ -25,7 +25,9 @@ guides and routes in detail.
 The repair crashed in its diode placement, before placing a diode, about two
 minutes in. The same command in the ECO stage's session, right after that
 session's detailed routing, placed 470 diodes without a crash (run
-``eco-19``). The difference between the two sessions was not traced. The
-stage is not in main's flow.
+``eco-19``). A probe session that started incremental global routing
+(``global_route -start_incremental``) ahead of the repair, on the same
+database, crashed at the same place. The difference between the sessions was
+not traced further. The stage is not in main's flow.
 
 What failed or went unchecked: no layout came out of this run.
