@@ -37,10 +37,11 @@ the net's setup slack allows, and repairs slew, setup and hold on its global
 routes. Against `signoff-12`, func setup goes from -0.068 ns to +0.066 ns, the
 slew misses fall from 154 to 133 pins, the capacitance misses from 3 to 2 and
 the antenna nets from 124 to 117, while hold at the fast corner in shift and
-capture narrows from +0.088 ns to +0.021 ns. Five more runs of the stage and one
-of an antenna stage after it were trials (`eco-19` to `eco-23`,
-`antenna-1`), each with a record in `runs/`. `runs/signoff-13.rst` gives the figures. Each figure below
-names its run, and `runs/table.csv` gives the commit each run was made from.
+capture narrows from +0.088 ns to +0.021 ns. Five more runs of the stage
+and one of an antenna stage after it were trials (`eco-19` to `eco-23`,
+`antenna-1`), each with a record in `runs/`. `runs/signoff-13.rst` gives
+the figures. Each figure below names its run, and `runs/table.csv` gives the
+commit each run was made from.
 
 **RTL freeze** is declared at commit `06151ad`, and every run from `place-4`
 on is made from the frozen RTL. Later RTL changes need a reason from a report,
@@ -138,7 +139,8 @@ Open, each with a row in `signoff/pending`, figures from `signoff-13`:
   those routes run the long way around the middle macro row: the worst net
   has about 4,300 um of guides for 490 um between its pins. Placing
   repeaters on those new routes stopped the stage with EST-0104 on the global
-  routes' parasitics (run `eco-21`).
+  routes' parasitics (run `eco-21`), and on placement parasitics its
+  incremental global routing ended with congestion (run `eco-22`).
 - `core_clk` insertion and skew: 5.96 ns and 1.83 ns at the slow corner on the
   final database, against 3.5 ns and 0.6 ns, and 0.63 ns of skew at the fast
   corner, where the delayed clock gate copies raise the latest arrival.
