@@ -55,3 +55,4 @@ signoff-13-slack,c3763ea,slack check alone on the layout of signoff-13 with the 
 eco-22,59c7464,trial: repeaters on the diodes' detours on placement parasitics (stopped with GRT-0116 congestion),,,,,,,
 eco-23,98b63c5,trial: antenna round with hold repair on extracted parasitics and clock nets kept (stopped with GRT-0232 in the round's incremental global routing),,,,,,,
 antenna-1,1ada91d,trial: antenna stage on the routed database of eco-18 in a session of its own (crashed in RepairAntennas::setDiodeLoc),,,,,,,
+eco-24,201e279,trial: ECO stage of eco-18 with an antenna round after detailed routing that keeps the clock nets' guides (antenna 17; slew 95; hold -0.008 ns at ff on one endpoint; not signed off),0.047,0.000,-0.008,0,0,,

@@ -37,8 +37,8 @@ the net's setup slack allows, and repairs slew, setup and hold on its global
 routes. Against `signoff-12`, func setup goes from -0.068 ns to +0.066 ns, the
 slew misses fall from 154 to 133 pins, the capacitance misses from 3 to 2 and
 the antenna nets from 124 to 117, while hold at the fast corner in shift and
-capture narrows from +0.088 ns to +0.021 ns. Five more runs of the stage
-and one of an antenna stage after it were trials (`eco-19` to `eco-23`,
+capture narrows from +0.088 ns to +0.021 ns. Six more runs of the stage
+and one of an antenna stage after it were trials (`eco-19` to `eco-24`,
 `antenna-1`), each with a record in `runs/`. `runs/signoff-13.rst` gives
 the figures. Each figure below names its run, and `runs/table.csv` gives the
 commit each run was made from.
@@ -177,7 +177,10 @@ Open, each with a row in `signoff/pending`, figures from `signoff-13`:
   GRT-0232 in the incremental global routing of its one hold cell (run
   `eco-23`), and the same repair in a stage of its own, on the routed
   database, crashed in its diode placement (run `antenna-1`), so no round runs
-  after detailed routing in this state.
+  after detailed routing in this state. The round of `eco-23` without its hold
+  repair (run `eco-24`, on a branch) kept the clock tree intact and left 17
+  antenna nets and 95 slew misses at the stage's own extraction. It finished
+  after this state's sign-off and was not signed off.
 - Release 1.0 waits for SIGNOFF PASS.
 
 Noticed and left alone: synthesis merged the six pages' write-data and
