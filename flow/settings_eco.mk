@@ -24,9 +24,9 @@ export ECO_GRT_ANTENNA_ITERATIONS = 3
 export ECO_GRT_ANTENNA_MARGIN = 50
 
 # Antenna repair after routing, in rounds and percent below each ratio
-# A round runs the detailed router over the whole design again. One round on the stage's own routing inserted 2,571 diodes on 363 nets, and its detailed routing still had 714 violations after 11 iterations and 55 minutes (run eco-4), so no round runs here.
-export ECO_ANTENNA_ROUNDS = 0
-export ECO_ANTENNA_MARGIN = 30
+# A round runs the detailed router over the whole design again. One round on the stage's own routing at 30% inserted 2,571 diodes on 363 nets, and its detailed routing still had 714 violations after 11 iterations and 55 minutes (run eco-4). After the repair on the global routes about 120 nets are left, and the round places diodes on the routed wires, so a small margin serves.
+export ECO_ANTENNA_ROUNDS = 1
+export ECO_ANTENNA_MARGIN = 10
 
 # Buffer chains at failing setup endpoints, rebuilt as trees
 # A chain counts from this many buffers. A chain whose net drives more loads than the limit is left alone, since a tree for the whole reset or scan enable net is the clock tree stage's work. Each tree buffer drives at most the fanout given.
@@ -55,8 +55,9 @@ export ECO_LENGTH_SLACK = 0.5
 export ECO_GLOBAL_REPAIR = 1
 
 # Hold margin of the repair on the global routes, in ns
-# The estimate on the global routes read hold at ff_n40C_1v95 0.115 ns lower than the extraction after detailed routing (-0.031 ns against +0.084 ns in run eco-15), so a small margin serves there.
+# A margin of 0.1 ns there put 1.27 ns delay cells on paths of engine 1's rotator and left setup at -0.40 ns on the global routes (run eco-20, stopped), so the margin is small. The antenna round repairs hold again on the routed wires.
 export ECO_GRT_HOLD_MARGIN = 0.02
+
 
 # Hold margin of the test-mode repair on the routed database, in ns
 # That repair works on extracted parasitics, and the stage's reroute then moves each net's delay by some tens of picoseconds.

@@ -500,10 +500,10 @@ proc below {parent point top} {
 }
 
 # Place repeaters on a net's tree, from the loads back to the driver
-# A repeater stands wherever the route from the driver passes a whole multiple of the spacing, and it drives every load, or later repeater, below that place on the tree. The count of repeaters placed is returned.
+# A repeater stands wherever the route from the driver passes a whole multiple of the spacing, and it drives every load, or later repeater, below that place on the tree. Antenna diodes go with the loads below them where asked. The count of repeaters placed is returned.
 set ::spacing [expr {$::env(ECO_ROUTE_REPEATER_SPACING) * $dbu}]
 set ::step [expr {10 * $dbu}]
-proc place_repeaters {name net edges driver} {
+proc place_repeaters {name net edges driver {with_diodes 0}} {
     global spacing step macro_boxes dbu
     lassign [$driver getAvgXY] found driver_x driver_y
     set source [nearest_point $edges $driver_x $driver_y]
@@ -513,7 +513,7 @@ proc place_repeaters {name net edges driver} {
     set pending [dict create]
     set farthest 0
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-        if {[get_property [get_cells -of_objects $pin] ref_name] eq "sky130_fd_sc_hd__diode_2"} continue
+        if {!$with_diodes && [get_property [get_cells -of_objects $pin] ref_name] eq "sky130_fd_sc_hd__diode_2"} continue
         lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
         set point [nearest_point $edges $x $y]
         if {![dict exists $distance $point]} {
@@ -823,7 +823,7 @@ proc long_nets {block} {
 }
 
 # Place repeaters along the global routes of the nets given, and route them again
-proc repeat_global {block candidates cells_routed} {
+proc repeat_global {block candidates cells_routed {with_diodes 0}} {
     global clock_guides
     global_route -start_incremental
     set placed_total 0
@@ -837,7 +837,7 @@ proc repeat_global {block candidates cells_routed} {
             utl::info FLW 743 "$name: no driving cell or no guides, left to slew repair"
             continue
         }
-        set placed [place_repeaters $name $net [guide_graph $db_net] $driver]
+        set placed [place_repeaters $name $net [guide_graph $db_net] $driver $with_diodes]
         if {$placed > 0} {
             incr placed_total $placed
             incr nets
@@ -928,6 +928,7 @@ check_placement -verbose
 set antennas_global [check_antennas]
 utl::info FLW 720 "$antennas_global nets break an antenna rule on the global routes"
 step_done "Antenna repair on global routes" $start
+
 
 # Give each clock net whose pins the stage left alone its old guides and its old diodes
 # Keeping the clock nets' diodes through the antenna repair stopped that repair with a crash in its diode placement (a first run of this stage), so they were removed above. A clock net that kept its cells takes back its old diodes at their old places, in place of any that the repair gave it for its new global route, since its detailed route follows the old guides. Without that, the 27 clock nets with diodes took new routes, and one level of core_clk's tree took 1.31 ns (run eco-10).
@@ -1023,10 +1024,67 @@ route_details
 step_done "Detailed routing" $start
 
 # Repair the antennas that routing left, and route again
+# The antenna repair routes each net that gets a diode again globally. In run eco-19 it gave core_clk's first tree net a diode and a global route of 4,900 um for 1,400 um, and hold then missed by 0.39 ns on 298 endpoints. So the diodes that it gives clock nets are taken off again, and the clock nets keep their guides.
 set rounds 0
 while {[check_antennas] && $rounds < $::env(ECO_ANTENNA_ROUNDS)} {
     set start [clock seconds]
+
+    # Record the clock nets' guides and the diodes
+    set round_guides [dict create]
+    foreach name [dict keys $clock_guides] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+        }
+        dict set round_guides $name $guides
+    }
+    set diodes_before [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+            dict set diodes_before [$inst getName] 1
+        }
+    }
+
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $::env(ECO_ANTENNA_MARGIN)
+
+    # Take the new diodes off the clock nets
+    set clock_diodes_removed 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__diode_2" || [dict exists $diodes_before [$inst getName]]} continue
+        set net [[$inst findITerm DIODE] getNet]
+        if {$net ne "NULL" && [dict exists $round_guides [$net getName]]} {
+            odb::dbInst_destroy $inst
+            incr clock_diodes_removed
+        }
+    }
+
+    # Give every clock net whose guides changed its guides back
+    set guides_restored 0
+    dict for {name guides} $round_guides {
+        set net [$block findNet $name]
+        set current {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend current [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+        }
+        if {$current eq $guides} continue
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+        foreach record $guides {
+            lassign $record layer via_layer x_min y_min x_max y_max congested jumper connected
+            set guide [odb::dbGuide_create $net $layer $via_layer [odb::Rect guide_box $x_min $y_min $x_max $y_max] $congested]
+            $guide setIsJumper $jumper
+            $guide setIsConnectedToTerm $connected
+        }
+        incr guides_restored
+    }
+    utl::info FLW 751 "$clock_diodes_removed new diodes taken off clock nets, $guides_restored clock nets given their guides back"
     route_details
     incr rounds
     step_done "Antenna round $rounds" $start
