@@ -60,3 +60,7 @@ candidate for the next sign-off.
 What failed or went unchecked: the figures are the stage's own extraction's;
 no sign-off ran on this layout, and which 17 nets still break a rule was not
 read.
+
+Main took this stage at commit ``19bd03e``, and run ``signoff-14`` checked
+this database: it read func hold at ff_n40C_1v95 at +0.071 ns, and the same
+17 antenna nets and 95 slew pins.

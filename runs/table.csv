@@ -56,3 +56,5 @@ eco-22,59c7464,trial: repeaters on the diodes' detours on placement parasitics (
 eco-23,98b63c5,trial: antenna round with hold repair on extracted parasitics and clock nets kept (stopped with GRT-0232 in the round's incremental global routing),,,,,,,
 antenna-1,1ada91d,trial: antenna stage on the routed database of eco-18 in a session of its own (crashed in RepairAntennas::setDiodeLoc),,,,,,,
 eco-24,201e279,trial: ECO stage of eco-18 with an antenna round after detailed routing that keeps the clock nets' guides (antenna 17; slew 95; hold -0.008 ns at ff on one endpoint; not signed off),0.047,0.000,-0.008,0,0,,
+signoff-14,19bd03e,full sign-off with the ECO stage of eco-24 (SIGNOFF OPEN: antenna 17; slew 95; clocks open),0.047,0.000,0.023,0,0,918163,102724
+antenna-2,19bd03e,probe: the antenna repair on fresh global routes of the eco-24 layout at five settings (three rounds at 50% add 216 mm of guides and 128 slew misses; two at 30% add 66 mm and 9),,,,,,,
