@@ -19,13 +19,13 @@ export ECO_SETUP_MARGIN = 0.15
 export ECO_REPAIR_TNS = 100
 
 # Antenna repair on the stage's global routes, in rounds and percent below each ratio
-# One round at 30% took 31 s and left 363 nets after detailed routing (run eco-4), so three rounds work further below each ratio.
-export ECO_GRT_ANTENNA_ITERATIONS = 3
-export ECO_GRT_ANTENNA_MARGIN = 50
+# One round at 30% took 31 s and left 363 nets after detailed routing (run eco-4). Each net that gets diodes is routed again around the others, and three rounds at 50% placed 11,556 diodes, added 216 mm of guides and took the estimate from 23 slew misses to 151, where two rounds at 30% placed 5,613 diodes, added 66 mm and read 32 misses, with 37 antenna nets left against 25 (run antenna-2). So two rounds at 30% run here, and the rounds after detailed routing take the rest.
+export ECO_GRT_ANTENNA_ITERATIONS = 2
+export ECO_GRT_ANTENNA_MARGIN = 30
 
 # Antenna repair after routing, in rounds and percent below each ratio
-# A round runs the detailed router over the whole design again. One round on the stage's own routing at 30% inserted 2,571 diodes on 363 nets, and its detailed routing still had 714 violations after 11 iterations and 55 minutes (run eco-4). After the repair on the global routes about 120 nets are left, and the round places diodes on the routed wires, so a small margin serves.
-export ECO_ANTENNA_ROUNDS = 1
+# A round runs the detailed router over the whole design again. One round on the stage's own routing at 30% inserted 2,571 diodes on 363 nets, and its detailed routing still had 714 violations after 11 iterations and 55 minutes (run eco-4). After the repair on the global routes about 120 nets are left, and the round places diodes on the routed wires, so a small margin serves. One round left 17 nets, 11 of them clock nets whose new diodes it had taken off (run eco-24), so a second round follows.
+export ECO_ANTENNA_ROUNDS = 2
 export ECO_ANTENNA_MARGIN = 10
 
 # Buffer chains at failing setup endpoints, rebuilt as trees

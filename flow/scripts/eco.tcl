@@ -1051,12 +1051,28 @@ while {[check_antennas] && $rounds < $::env(ECO_ANTENNA_ROUNDS)} {
 
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $::env(ECO_ANTENNA_MARGIN)
 
-    # Take the new diodes off the clock nets
+    # Take the new diodes off the clock nets, except those within the nets' old guides
+    # A diode whose centre lies in one of its clock net's old guides on li1 stands in a routing cell of a pin that the old guides reach, so the net keeps it. In run eco-24 the round took 18 new diodes off clock nets, and 11 clock nets kept an antenna violation.
     set clock_diodes_removed 0
+    set clock_diodes_kept 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__diode_2" || [dict exists $diodes_before [$inst getName]]} continue
         set net [[$inst findITerm DIODE] getNet]
-        if {$net ne "NULL" && [dict exists $round_guides [$net getName]]} {
+        if {$net eq "NULL" || ![dict exists $round_guides [$net getName]]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set inside 0
+        foreach record [dict get $round_guides [$net getName]] {
+            lassign $record layer via_layer x_min y_min x_max y_max
+            if {[$layer getName] eq "li1" && $x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+                set inside 1
+                break
+            }
+        }
+        if {$inside} {
+            incr clock_diodes_kept
+        } else {
             odb::dbInst_destroy $inst
             incr clock_diodes_removed
         }
@@ -1084,7 +1100,7 @@ while {[check_antennas] && $rounds < $::env(ECO_ANTENNA_ROUNDS)} {
         }
         incr guides_restored
     }
-    utl::info FLW 751 "$clock_diodes_removed new diodes taken off clock nets, $guides_restored clock nets given their guides back"
+    utl::info FLW 751 "$clock_diodes_removed new diodes taken off clock nets and $clock_diodes_kept kept, $guides_restored clock nets given their guides back"
     route_details
     incr rounds
     step_done "Antenna round $rounds" $start
