@@ -51,6 +51,11 @@ export ECO_ROUTE_REPEATER = sky130_fd_sc_hd__buf_8
 # In run eco-17 three such repeaters on a net of the read path of u_burst_ram_5 took 1.5 ns, and the path, which had 0.06 ns, missed by 0.074 ns. Setup repair on the global routes works on such nets instead.
 export ECO_LENGTH_SLACK = 0.5
 
+# Split of clock leaves with a pin over this slew at ss_100C_1v60 in ns, into groups of loads whose box spans at most this half perimeter in um
+# The clock check holds clock pins to 150 ps at tt_025C_1v80, and every leaf net over that limit in run signoff-10 had a pin at 0.24 ns or more at ss_100C_1v60. A threshold of 0.23 ns split 148 leaves with 451 copies of their drivers in run eco-16.
+export ECO_CLOCK_SPLIT_SLEW = 0.23
+export ECO_CLOCK_SPLIT_SPAN = 80
+
 # Slew, capacitance, setup and hold repair on the stage's global routes after their repeaters, 1 to run it
 export ECO_GLOBAL_REPAIR = 1
 

@@ -6,7 +6,7 @@ source $::env(FLOW_SCRIPTS)/clock_nets.tcl
 
 # Stop early if a setting is missing
 foreach setting {ECO_SLOW_RULES ECO_FAST_RULES ECO_CUT_RESISTANCE ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_REPAIR_TNS
-        ECO_ANTENNA_ROUNDS ECO_ANTENNA_MARGIN ECO_GRT_ANTENNA_ITERATIONS ECO_GRT_ANTENNA_MARGIN ECO_CHAIN_MIN_BUFFERS ECO_CHAIN_MAX_LOADS ECO_CHAIN_FANOUT ECO_CHAIN_BUFFER ECO_SKEW_LAUNCH_SLACK ECO_SKEW_BUFFER ECO_SKEW_SECOND_SLACK ECO_GLOBAL_REPAIR ECO_GRT_HOLD_MARGIN ECO_LENGTH_SLACK ECO_ROUTE_REPEATER_SPACING ECO_ROUTE_REPEATER_CLEARANCE ECO_ROUTE_REPEATER
+        ECO_ANTENNA_ROUNDS ECO_ANTENNA_MARGIN ECO_GRT_ANTENNA_ITERATIONS ECO_GRT_ANTENNA_MARGIN ECO_CHAIN_MIN_BUFFERS ECO_CHAIN_MAX_LOADS ECO_CHAIN_FANOUT ECO_CHAIN_BUFFER ECO_SKEW_LAUNCH_SLACK ECO_SKEW_BUFFER ECO_SKEW_SECOND_SLACK ECO_GLOBAL_REPAIR ECO_CLOCK_SPLIT_SLEW ECO_CLOCK_SPLIT_SPAN ECO_GRT_HOLD_MARGIN ECO_LENGTH_SLACK ECO_ROUTE_REPEATER_SPACING ECO_ROUTE_REPEATER_CLEARANCE ECO_ROUTE_REPEATER
         HOLD_SLACK_MARGIN DETAILED_ROUTE_END_ITERATION} {
     if {![info exists ::env($setting)]} {
         utl::error FLW 710 "$setting is not set, see flow/settings_eco.mk"
@@ -658,6 +658,109 @@ dict for {gate target} $skew_targets {
 }
 utl::info FLW 725 "[dict size $skew_targets] clock gate copies considered, $skew_buffers delay buffers inserted"
 step_done "Capture clock delay" $start
+
+# Split the clock leaves whose loads see slow edges
+# In run signoff-14, 259 register clock pins were over the 150 ps slew limit at tt_025C_1v80, 254 of them behind sdlclkp_4 gate copies, the largest clock gate of the library, driving five to ten registers over 200 um to 390 um. Each such leaf's loads are bisected by location until each group spans at most the span set, and each group but the one nearest the driver gets a copy of the driver at its centre, with the driver's inputs. Only gate copies are split, since the clkbuf leaves over the threshold drive the gates' clock pins, which the check does not count, and a first run of this step that also split them made 451 copies on 148 nets and stopped the stage with congestion in the global routing after its repeaters. The copies move the clocks of their registers, so the split comes before setup and hold repair, and the repair on the global routes follows it (run eco-16 had none there and missed hold by 0.079 ns on the global routes).
+set start [clock seconds]
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set split_span [expr {$::env(ECO_CLOCK_SPLIT_SPAN) * $dbu}]
+
+# Bisect a list of {x y item} until each group spans at most the span, as half the perimeter of its box
+proc span_groups {keyed span} {
+    set xs [lsort -integer [lmap item $keyed {lindex $item 0}]]
+    set ys [lsort -integer [lmap item $keyed {lindex $item 1}]]
+    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {[llength $keyed] < 2 || $width + $height <= $span} {
+        return [list $keyed]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $keyed]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [span_groups [lrange $sorted 0 [expr {$half - 1}]] $span] [span_groups [lrange $sorted $half end] $span]]
+}
+
+# Split in two rounds, since a split adds a load to the net above it
+set split_leaves 0
+set split_copies 0
+for {set round 1} {$round <= 2} {incr round} {
+    # Find the leaf nets with a clock pin over the slew threshold
+    set slow_leaves [dict create]
+    foreach pin [get_pins -hierarchical */CLK] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew < $::env(ECO_CLOCK_SPLIT_SLEW)} continue
+        set db_net [[sta::sta_to_db_pin $pin] getNet]
+        if {$db_net ne "NULL"} {
+            dict set slow_leaves [$db_net getName] 1
+        }
+    }
+
+    # Give each further group of loads a copy of the leaf's driver
+    foreach name [dict keys $slow_leaves] {
+        set net [$block findNet $name]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set driver_inst [$driver getInst]
+        set master [$driver_inst getMaster]
+        if {![regexp {__sdlclkp_[0-9]+$} [$master getName]]} {
+            utl::info FLW 745 "$name: driven by [$master getName], not split"
+            continue
+        }
+        set keyed {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT" || [[$iterm getInst] getMaster] eq $diode_master} continue
+            lassign [$iterm getAvgXY] found x y
+            lappend keyed [list $x $y $iterm]
+        }
+        set groups [span_groups $keyed $split_span]
+        if {[llength $groups] < 2} {
+            utl::info FLW 746 "$name: [llength $keyed] loads within the span, not split"
+            continue
+        }
+
+        # Keep the group nearest the driver on the driver
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set ranked {}
+        foreach group $groups {
+            set sum_x 0
+            set sum_y 0
+            foreach item $group {
+                incr sum_x [lindex $item 0]
+                incr sum_y [lindex $item 1]
+            }
+            set x [expr {$sum_x / [llength $group]}]
+            set y [expr {$sum_y / [llength $group]}]
+            lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $group]
+        }
+        set ranked [lsort -integer -index 0 $ranked]
+        set index 0
+        foreach record [lrange $ranked 1 end] {
+            lassign $record distance x y group
+            incr index
+            set copy_name "[$driver_inst getName]_split${round}_$index"
+            set copy [odb::dbInst_create $block $master $copy_name]
+            $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+            $copy setPlacementStatus PLACED
+            foreach iterm [$driver_inst getITerms] {
+                if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                    [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+                }
+            }
+            set copy_net [odb::dbNet_create $block "${name}_split${round}_$index"]
+            $copy_net setSigType CLOCK
+            [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+            foreach item $group {
+                set load [lindex $item 2]
+                $load disconnect
+                $load connect $copy_net
+            }
+            incr split_copies
+        }
+        incr split_leaves
+        utl::info FLW 747 "$name: [llength $keyed] loads in [llength $groups] groups, [expr {[llength $groups] - 1}] copies of [$master getName]"
+    }
+    utl::info FLW 748 "Round $round: [dict size $slow_leaves] clock nets with pins over $::env(ECO_CLOCK_SPLIT_SLEW) ns, $split_leaves split so far with $split_copies driver copies"
+}
+step_done "Clock leaf split" $start
 
 # Keep every hold buffer and delay cell through the repair
 # Func times the paths between lane and core registers for their bound only, so setup repair took a test-mode hold buffer off such a path, and it missed hold in shift and capture by 0.003 ns (run signoff-8).
