@@ -1,8 +1,8 @@
 eco-28: clock gate copies split ahead of the repair
 ====================================================
 
-This run is the ECO stage of run ``eco-26`` with one step more, on the same
-input, with 8 threads, in a build folder of its own. It is ``eco-27`` with
+This run is the ECO stage of run ``eco-26`` with one step more (commit
+``18196ff``, which main takes), on the same input, with 8 threads, in a build folder of its own. It is ``eco-27`` with
 the split limited to leaves driven by clock gate copies (``sdlclkp``): on
 the final database of run ``signoff-14``, 254 of the 259 register clock pins
 over 150 ps at tt_025C_1v80 hang on gate copies, and the ``clkbuf`` leaves

@@ -62,3 +62,5 @@ eco-25,911d8ad,trial: ECO stage of eco-24 with a second antenna round and new di
 eco-26,49bd40f,ECO stage of eco-25 with the antenna repair on the global routes at two rounds of 30% (slew 40; antenna 9; no hold miss),0.060,0.000,0.024,0,0,,
 eco-27,2fb0370,trial: ECO stage of eco-26 with the clock leaf split of eco-16 (stopped with GRT-0116 congestion after the repeaters on the global routes),,,,,,,
 eco-28,18196ff,ECO stage of eco-26 with clock gate copies split ahead of the repair (157 copies on 72 gates; register clock pins over 150 ps 313 -> 9 on the stage's count; slew 52; antenna 4),0.113,0.000,0.018,0,0,,
+signoff-15,49bd40f,full sign-off with the ECO stage of eco-26 (SIGNOFF OPEN: antenna 9; slew 40; clocks open),0.060,0.000,0.056,0,0,904062,102724
+signoff-16,7f5f147,full sign-off with the ECO stage of eco-28 (SIGNOFF OPEN: antenna 4; slew 52; clock pins over 150 ps 5; port skew open),0.113,0.000,0.018,0,0,907879,102724
