@@ -151,7 +151,7 @@ Open, each with a row in `signoff/pending`, figures from `signoff-16`:
   EST-0104 on the global routes' parasitics (run `eco-21`). The 52 misses of
   this state were not read net by net.
 - `core_clk` insertion and skew: 5.92 ns and 1.78 ns at the slow corner on the
-  final database, against 3.5 ns and 0.6 ns, and 0.63 ns of skew at the fast
+  final database, against 3.5 ns and 0.6 ns, and 0.62 ns of skew at the fast
   corner, where the delayed clock gate copies raise the latest arrival.
   Three trees were built and the best reached 5.37 ns on placement
   parasitics (run `cts-2`), because the tree builder's lower levels drive up
