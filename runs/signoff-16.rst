@@ -92,5 +92,6 @@ The timed endpoints rose from 65,876 to 66,341 with the gate copies, and the
 endpoints under timing exceptions fell from 286 to 274 (``runs/signoff.csv``).
 
 What failed or went unchecked: the three open checks and the clock report at
-both corners. The 52 slew pins were not read net by net, and which 12
-endpoints left the exceptions' cover was not read.
+both corners. The 52 slew pins were read net by net on the stage's own
+extraction of this database only (9 nets, as ``signoff/pending`` gives them),
+and which 12 endpoints left the exceptions' cover was not read.
