@@ -142,8 +142,9 @@ on its own clock. Writes are never blocked.
 Alignment
 ~~~~~~~~~
 
-The PHYs insert markers at the same word position on all four lanes. The lanes
-may arrive skewed by up to four words. The core aligns them as follows.
+The PHYs insert markers at the same word position on all four lanes. Marker
+rows must be at least 40 rows apart. The lanes may arrive skewed by up to four
+words. The core aligns them as follows.
 
 #. In search, the core discards the head word of every lane that does not hold
    a marker at its head, and holds a marker once one reaches the head.
@@ -157,6 +158,10 @@ may arrive skewed by up to four words. The core aligns them as follows.
 A skew of up to 4.2 words (168 ns) is therefore always absorbed, and a skew of
 4.5 words or more always gives an alignment error. Between the two the outcome
 depends on the clock phases.
+
+While the core sees a lane in reset it holds no marker, and a search whose
+first marker is held within 40 core cycles after the core stops seeing a lane
+or core reset counts no alignment error when it gives up.
 
 Once aligned, the core reads one row, made of the head word of each lane,
 whenever all four lanes hold a word, at most one row every two core cycles. Lane N carries samples 4k + N of
@@ -172,7 +177,10 @@ A lane flags an overflow when it writes a word while its view of the buffer,
 its write pointer against the read pointer from the second stage of its
 synchronizer, already holds eight words. The word is written all the same. Each
 overflow is counted in the lane's overflow counter and returns the core to
-search. The occupancy at four words of skew is derived in the plan.
+search. The occupancy at four words of skew is derived in the plan. A search
+that starts at a row with some markers begins while the early lanes' buffers
+still hold the skew, so a lane that then holds its marker can overflow when the
+lanes are two words or more apart.
 
 Bursts
 ~~~~~~
@@ -180,8 +188,8 @@ Bursts
 A burst is a header row followed by the rows that carry its samples. A burst of
 N symbols carries S = 2N samples at two samples per symbol, and N lies between
 128 and 1,024. Sample i lies in lane i mod 4 of data row i div 4, so the burst
-takes S/4 rows, rounded up. The unused words of a last, half-filled row are
-ignored.
+takes S/4 rows, rounded up. The unused words of a last, half-filled row must be
+data words, and their content is ignored.
 
 .. list-table:: Header row
    :header-rows: 1
@@ -222,20 +230,25 @@ Capture
 Capture expects a header after core reset, after the last row of a burst and
 after an idle row. A data row that arrives then and is not a legal header
 counts one header error, and capture hunts until the next legal header, counting
-nothing more. An idle row or a broken row ends the hunt.
+nothing more. After the core loses alignment, capture hunts. An idle row or a
+broken row ends the hunt.
 
-A legal header is accepted only while ``CONTROL.CAPTURE_ENABLE`` is set. Each
+A legal header is accepted only while ``CONTROL.CAPTURE_ENABLE`` is set. A
+legal header that arrives while ``CAPTURE_ENABLE`` is clear is not accepted,
+and the burst's first data row then counts one header error. Each
 accepted header takes the next arrival sequence number, which starts at 0 after
 core reset, counts modulo 16 and appears on ``soft_tag``. The burst needs one
 page of 1,024 samples at its header and a second one at its 1,025th sample,
 when it has more than 1,024 samples. A burst that finds no free page when it
 needs one is dropped whole: it is counted as dropped, its pages are freed, its
-remaining rows are skipped, and it gives no soft bits.
+remaining rows are skipped, and it gives no soft bits. A burst dropped at its
+header is still accepted and takes its arrival sequence number.
 
 A burst is aborted when a broken or idle row arrives among its rows, or when
 the core returns to search. An aborted burst is counted, gives no soft bits
 after the event, and its pages are freed. Soft bits that it has already sent
-stay sent, and it ends without ``soft_last``.
+stay sent, and it ends without ``soft_last``. A dropped burst is never counted
+as aborted, and an idle or broken row among its rows ends its skip.
 
 Clearing ``CONTROL.CAPTURE_ENABLE`` lets the burst under capture finish.
 
@@ -314,7 +327,8 @@ Registers marked core live in the ``core_clk`` domain: while the core is in
 reset, a read of one of them returns 0 with SLVERR and a write to one of them
 has no effect and returns SLVERR. An address that no register occupies returns
 DECERR, and reads 0. A write to a read-only register has no effect and returns
-OKAY.
+OKAY. Bits that the table does not list read 0, and writes to them have no
+effect.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -342,7 +356,7 @@ OKAY.
      - core
      - RO
      - 0
-     - Bit 0 aligned, bit 1 a burst under capture, bits 6:4 engine e busy, bits 11:8 lane N in reset as the core sees it
+     - Bit 0 aligned, bit 1 a burst under capture, bits 6:4 engine e holds a burst (from the start of its first pass until its last word has entered the soft-bit port, held cycles included), bits 11:8 lane N in reset as the core sees it
    * - 0x00C
      - ``RESET_STATUS``
      - AXI
@@ -399,7 +413,9 @@ The ring radii set the 16APSK ring ratio R2/R1 and are given in units of the
 symbol buffer, where a symbol of a burst at the nominal level (a lane sample
 RMS of 48) has an RMS of about 72. Write the pattern and radius registers only
 while no burst is in flight: a burst that is in flight during the write may use
-either value in any step.
+either value in any step. To find that time, clear ``CAPTURE_ENABLE`` and wait
+until ``BURSTS_ACCEPTED`` equals ``BURSTS_SENT`` + ``BURSTS_DROPPED`` +
+``BURSTS_ABORTED``, with none of them cleared in between.
 
 .. list-table:: Counters
    :header-rows: 1
@@ -447,7 +463,10 @@ either value in any step.
 
 Counters are 32 bits wide, count in ``core_clk`` and wrap. An engine is busy in
 every cycle of its first pass, and of its second pass in which it is not held
-by the other engine's use of the soft-bit port or by ``soft_ready``. A clear
+by the other engine's use of the soft-bit port or by ``soft_ready``. A
+second-pass cycle counts as held while the soft-bit port's 16-word buffer has
+fewer than 12 free entries, and the few cycles in which the engine then reads
+its symbols again count as busy. A clear
 that meets an increment of the same counter in the same core cycle wins: the
 counter reads 0 afterwards. A write to ``COUNTER_CLEAR`` acts in exactly one
 core cycle.
@@ -470,7 +489,9 @@ Resets
 Each reset is asserted by its pin going low and is taken into its own domain
 through a two-stage synchronizer on that domain's clock, so each domain enters
 and leaves reset on its own clock edges, two or three edges after the pin
-changes. Every register takes its reset synchronously, so the domain's clock
+changes. After its pin rises, a domain's first normal edge is the third or
+fourth edge of its clock, and in test mode the first. Every register takes its
+reset synchronously, so the domain's clock
 must run while its reset is low. The lane clocks must also run during a core
 reset, since each lane clears its half of its buffer on its own clock. A reset never clears a register of another
 domain directly: what another domain must clear, it clears on its own clock

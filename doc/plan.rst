@@ -748,9 +748,11 @@ phase.
 
 At four words of skew the buffer keeps a margin of two words to eight over
 every clock phase. An overflow would take more than 5.5 words (220 ns) of skew.
-While the core searches, the early lane's marker waits in its head for at most
-16 core cycles before the search gives up, which is no longer than a skew of
-4.5 words, so a search never overflows a buffer either. These figures hold because the
+In a search that starts with drained buffers, as after a reset, the early
+lane's marker waits in its head for at most 16 core cycles before the search
+gives up, which is no longer than a skew of 4.5 words, so such a search never
+overflows a buffer either. The Barwon-BDM interface document gives the
+exception under "Overflow". These figures hold because the
 overflow flag is taken from the read pointer's second synchronizer stage
 without a further register. A register there would add one lane period to the
 round trip, and with it one word of occupancy.
