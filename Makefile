@@ -38,7 +38,7 @@ ci-floorplan-rules: stitch
 	    openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
 
 # Edit a copy of the placed design and show that the rules fail on it: editing script, copy, failing rule, what was edited
-# tests/flip_macro.tcl flips one SRAM and tests/move_unit.tcl moves soft_out out of its region.
+# tests/flip_macro.tcl flips one SRAM, tests/move_unit.tcl moves soft_out out of its region and tests/move_staging.tcl moves one read staging flop 300 um from its SRAM pin.
 define rules_fail_case
 	EDITED_DB=build/ci/$(2).odb PLACED_DB=$(CI_PLACED) openroad -exit -no_init $(1) > build/ci/$(2).log 2>&1
 	FLOORPLAN_DB=$(FLOW_BUILD)/floorplan.odb PLACED_DB=build/ci/$(2).odb \
@@ -55,6 +55,7 @@ ci-floorplan-rules-fail: stitch
 	@mkdir -p build/ci
 	$(call rules_fail_case,tests/flip_macro.tcl,flipped,orientation,the flipped SRAM)
 	$(call rules_fail_case,tests/move_unit.tcl,moved,region soft_out,soft_out outside its region)
+	$(call rules_fail_case,tests/move_staging.tcl,staging,staging u_buffer_pool/u_burst_ram_0,the staging flop far from its SRAM)
 
 # Continuous integration: every step above in order, then a summary line
 ci:

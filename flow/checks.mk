@@ -113,6 +113,18 @@ own-checks-test:
 	    echo "own-checks-test: $$passed passed, $$failed failed"; \
 	    [ $$failed -eq 0 ]
 
+# SRAM read staging flops beside their macros, on the finished layout unless given
+STAGING_DB ?= $(FLOW_BUILD)/final.odb
+.PHONY: check-staging
+check-staging:
+	@mkdir -p $(OWN_CHECKS_DIR)
+	@STAGING_DB=$(STAGING_DB) openroad -exit -no_init -threads $(OWN_CHECKS_THREADS) scripts/check_staging.tcl \
+	    > $(OWN_CHECKS_DIR)/staging.txt 2>&1; \
+	    status=$$?; \
+	    grep -E "^(Reading|PASS|FAIL|STAGING CHECK)" $(OWN_CHECKS_DIR)/staging.txt; \
+	    if [ $$status -ne 0 ]; then echo "check_staging failed with status $$status, log in $(OWN_CHECKS_DIR)/staging.txt"; fi; \
+	    exit $$status
+
 # Write the worst-path excerpt at the slow corner, with every SRAM's worst read path
 .PHONY: path-excerpt
 path-excerpt:

@@ -117,6 +117,9 @@ foreach left $srams {
 }
 result "column gaps" [expr {$gaps >= 5}] "$gaps gaps between SRAMs in a row"
 
+# Check the SRAM read staging flops beside their macros
+source [file join [file dirname [info script]] staging_rule.tcl]
+
 # Check that each unit was placed inside its region
 # The regions live in the floorplan database and are released after global placement, so members are looked up by name in the placed design. A member may stand up to 10 um outside its fence, which legalization allows.
 set planned_regions {lanes estimator engine_0 engine_1 soft_out control}

@@ -24,6 +24,7 @@ own_checks() {
     source scripts/steps.sh
     step outline make outline-report
     step floorplan-rules make check-floorplan
+    step staging make check-staging STAGING_DB=build/barwon_bdm/final.odb
     step shift-sim make shift-sim
     step reset-x-sim make reset-x-sim
     step reset-x-sim-final make reset-x-sim RESET_X_DB=build/barwon_bdm/final.odb
