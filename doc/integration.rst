@@ -65,6 +65,10 @@ finished layout, give its build folder as ``VIEWS_SOURCE``.
      - Every port by edge, in order along the edge, with its layer and position
      - ``make views`` (``scripts/pin_order.tcl``)
      - every read-back above, as the list of expected ports
+   * - ``barwon_bdm_gray_report.txt``
+     - Gray-bus report at ss_100C_1v60 and ff_n40C_1v95 on the handed-off parasitics: each of the eight pointer buses with its spread against 1.0 ns and its longest bit against 6.0 ns
+     - ``make views`` (``scripts/gray_report.tcl``)
+     - ``flow/scripts/views_read_gray.py``
 
 Each read-back compares the view with the pin order, which is written from the
 database. The abstract must have every pin on its layer at its place, and an
@@ -75,10 +79,14 @@ have the expected pins, ``vccd1`` and ``vssd1`` as supply pins, setup, hold and
 clock-to-output arcs, and an insertion delay arc pair on each of the six clock
 pins. Each SPEF must annotate every net that has a load. The GDS must have one
 top cell over the die, a layout in every cell and a label on each signal pin.
+The Gray-bus report must give both corners, each bus's spread and longest bit
+within their limits, and a passing verdict at each corner. A bus over its
+limit stops ``make views`` once the report holds that corner.
 ``make views-test`` shows each read-back failing on bad copies, which are a
 truncated copy of every view and copies with one pin, pin label, obstruction,
 clock flag, supply connection, port name, SRAM layout or SPEF net removed or
-changed. It also shows the pin order failing on a port without a pin. It prints ``views-test: 15 passed, 0 failed``
+changed, a missing Gray-bus report and one without its fast corner. It also
+shows the pin order failing on a port without a pin. It prints ``views-test: 17 passed, 0 failed``
 when every case fails as it should. It reads the views that ``make views`` left,
 so run that first.
 

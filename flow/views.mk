@@ -14,6 +14,8 @@ HANDOFF_WORK = $(FLOW_BUILD)/handoff_work
 VIEWS_LOGS = $(FLOW_BUILD)/logs/views
 VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES = func shift capture
+GRAY_CORNERS = ss_100C_1v60 ff_n40C_1v95
+GRAY_REPORT = barwon_bdm_gray_report.txt
 VIEW_STEP = $(PYTHON_EXE) flow/scripts/views_step.py
 VIEW_OPENROAD = openroad -exit -no_init -threads $(FLOW_THREADS)
 export HANDOFF_DIR VIEWS_DB VIEWS_SRAM_LIB VIEWS_SRAM_LEF
@@ -59,6 +61,19 @@ views: $(views_layout)
 	        $$corner $(notdir $(VIEWS_DB)) barwon_bdm_$$corner.spef || exit 1; \
 	done
 
+# Write the Gray-bus report of the layout at the slow and fast corners, on the parasitics just extracted
+# A bus over its limit fails the step only after the report holds that corner's lines.
+	@echo "Gray-bus report of $(notdir $(VIEWS_DB)), spread limit 1.0 ns, longest-bit limit 6.0 ns" > $(HANDOFF_DIR)/$(GRAY_REPORT)
+	@for corner in $(GRAY_CORNERS); do \
+	    $(VIEW_STEP) "Gray-bus report at $$corner" $(VIEWS_LOGS)/gray_$$corner.log \
+	        env INPUT_DB=$(VIEWS_DB) CORNER=$$corner SPEF_FILE=$(HANDOFF_DIR)/barwon_bdm_$$corner.spef \
+	        SRAM_LIB=$(VIEWS_SRAM_LIB) SDC_FILE=constraints/func.sdc \
+	        $(VIEW_OPENROAD) scripts/gray_report.tcl; \
+	    status=$$?; \
+	    grep -E '^(Reading|Bus|  bit|PASS|FAIL|GRAY REPORT)' $(VIEWS_LOGS)/gray_$$corner.log >> $(HANDOFF_DIR)/$(GRAY_REPORT); \
+	    [ $$status -eq 0 ] || exit 1; \
+	done
+
 # Read back the abstract, the netlists and the layout
 	@$(VIEW_STEP) "read back the abstract" $(VIEWS_LOGS)/read_lef.log \
 	    env VIEW_FILE=$(HANDOFF_DIR)/barwon_bdm.lef PIN_ORDER_FILE=$(HANDOFF_DIR)/pin_order.txt \
@@ -72,6 +87,10 @@ views: $(views_layout)
 	@$(VIEW_STEP) "read back the layout" $(VIEWS_LOGS)/read_gds.log \
 	    env VIEW_FILE=$(HANDOFF_DIR)/barwon_bdm.gds PIN_ORDER_FILE=$(HANDOFF_DIR)/pin_order.txt \
 	    $(PYTHON_EXE) flow/scripts/views_read_gds.py
+
+# Read back the Gray-bus report
+	@$(VIEW_STEP) "read back the Gray-bus report" $(VIEWS_LOGS)/read_gray.log \
+	    env VIEW_FILE=$(HANDOFF_DIR)/$(GRAY_REPORT) $(PYTHON_EXE) flow/scripts/views_read_gray.py
 
 # Read back each corner's timing model and parasitics
 	@for corner in $(VIEW_CORNERS); do \
@@ -93,7 +112,7 @@ views: $(views_layout)
 # Show each read-back failing on bad copies of the views, and the pin order failing on a port without a pin
 HANDOFF_TEST = $(FLOW_BUILD)/handoff_test
 VIEWS_TEST_CASES = lef_truncated lef_pin lef_obstruction netlist_truncated netlist_port power_truncated power_supply \
-    gds_truncated gds_label gds_sram liberty_truncated liberty_clock spef_truncated spef_net pin_order
+    gds_truncated gds_label gds_sram liberty_truncated liberty_clock spef_truncated spef_net gray_missing gray_corner pin_order
 
 # Read back one bad copy and expect the named failure: case, bad copy, read-back command, expected line
 # The expected line names the edited item, so a read-back that fails for some other reason does not count.
@@ -124,12 +143,13 @@ VIEW_READ_LEF = $(VIEW_OPENROAD) flow/scripts/views_read_lef.tcl
 VIEW_READ_NETLIST = $(VIEW_OPENROAD) flow/scripts/views_read_netlist.tcl
 VIEW_READ_GDS = $(PYTHON_EXE) flow/scripts/views_read_gds.py
 VIEW_READ_LIBERTY = VIEW_CORNER=tt_025C_1v80 sta -no_splash -exit flow/scripts/views_read_liberty.tcl
+VIEW_READ_GRAY = $(PYTHON_EXE) flow/scripts/views_read_gray.py
 VIEW_READ_SPEF = VIEW_CORNER=ff_n40C_1v95 NETLIST_FILE=$(HANDOFF_DIR)/barwon_bdm.v sta -no_splash -exit flow/scripts/views_read_spef.tcl
 
 views-test:
 	@rm -rf $(HANDOFF_TEST)
 	@mkdir -p $(HANDOFF_TEST)
-	@for file in barwon_bdm.lef barwon_bdm.v barwon_bdm_power.v barwon_bdm.gds barwon_bdm_tt_025C_1v80.lib barwon_bdm_ff_n40C_1v95.spef pin_order.txt; do \
+	@for file in barwon_bdm.lef barwon_bdm.v barwon_bdm_power.v barwon_bdm.gds barwon_bdm_tt_025C_1v80.lib barwon_bdm_ff_n40C_1v95.spef $(GRAY_REPORT) pin_order.txt; do \
 	    [ -r $(HANDOFF_DIR)/$$file ] || echo "views-test: no $(HANDOFF_DIR)/$$file, run make views first"; \
 	done
 
@@ -172,6 +192,24 @@ views-test:
 	-@awk '/^\*[0-9]+ soft_valid$$/ { name = $$1 } name != "" && $$1 == "*D_NET" && $$2 == name { skip = 1 } \
 	    !skip { print } skip && /^\*END/ { skip = 0 }' $(HANDOFF_DIR)/barwon_bdm_ff_n40C_1v95.spef > $(HANDOFF_TEST)/no_net.spef
 	$(call bad_case,spef_net,$(HANDOFF_TEST)/no_net.spef,$(VIEW_READ_SPEF),^FAIL unannotated loads: .* 1 with loads)
+
+# Gray-bus report missing, and without its fast corner
+# The missing report is a path where no file lies, so the case checks the read-back and not the copy.
+	@echo "Case gray_missing: no Gray-bus report"
+	@if env VIEW_FILE=$(HANDOFF_TEST)/missing_gray_report.txt $(VIEW_READ_GRAY) > $(HANDOFF_TEST)/gray_missing.log 2>&1; then \
+	    echo "Case gray_missing FAILED: the read-back passed a missing report"; \
+	    echo failed > $(HANDOFF_TEST)/gray_missing.result; \
+	elif grep -q "^FAIL read: " $(HANDOFF_TEST)/gray_missing.log && grep -q "^READ-BACK FAIL" $(HANDOFF_TEST)/gray_missing.log; then \
+	    grep "^FAIL read: " $(HANDOFF_TEST)/gray_missing.log; \
+	    echo "Case gray_missing passed: the read-back failed the missing report"; \
+	    echo passed > $(HANDOFF_TEST)/gray_missing.result; \
+	else \
+	    tail -3 $(HANDOFF_TEST)/gray_missing.log; \
+	    echo "Case gray_missing FAILED: the read-back failed, but not on reading the report"; \
+	    echo failed > $(HANDOFF_TEST)/gray_missing.result; \
+	fi
+	-@sed '/ at ff_n40C_1v95$$/,$$d' $(HANDOFF_DIR)/$(GRAY_REPORT) > $(HANDOFF_TEST)/no_fast_corner.txt
+	$(call bad_case,gray_corner,$(HANDOFF_TEST)/no_fast_corner.txt,$(VIEW_READ_GRAY),^FAIL ff_n40C_1v95 section: missing)
 
 # Pin order of a database whose soft_valid has no pin
 	@echo "Case pin_order: soft_valid without its pin"
