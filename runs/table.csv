@@ -64,3 +64,4 @@ eco-27,2fb0370,trial: ECO stage of eco-26 with the clock leaf split of eco-16 (s
 eco-28,18196ff,ECO stage of eco-26 with clock gate copies split ahead of the repair (157 copies on 72 gates; register clock pins over 150 ps 313 -> 9 on the stage's count; slew 52; antenna 4),0.113,0.000,0.018,0,0,,
 signoff-15,49bd40f,full sign-off with the ECO stage of eco-26 (SIGNOFF OPEN: antenna 9; slew 40; clocks open),0.060,0.000,0.056,0,0,904062,102724
 signoff-16,7f5f147,full sign-off with the ECO stage of eco-28 (SIGNOFF OPEN: antenna 4; slew 52; clock pins over 150 ps 5; port skew open),0.113,0.000,0.018,0,0,907879,102724
+place-7,857af60,SRAM read staging flops held under their dout1 pins in global placement; flow rebuilt from synthesis through detailed routing (0 violations after 19 iterations; every SRAM read meets by 4.68 ns or more on the routed extraction; ECO stage not finished),0.134,0.000,0.166,0,0,3133833,106783

@@ -16,15 +16,32 @@ The picture shows met2 to met5 of the routed GDS of the sixteenth full pass (run
 `signoff-16`, made by `flow/scripts/gds_picture.py`): the lanes, capture and
 the estimator in their regions of the west strip, the engines filling the two
 channels between the three rows of macros, `soft_out` in the ninth slot, and
-the met4 and met5 power straps. The placement of the
-frozen RTL with unit regions is in `doc/images/placement.png` (run `place-6`).
+the met4 and met5 power straps. That layout predates the staging flops beside
+their macros. The placement of the flow at this commit, with unit regions and
+the staging flops under their SRAM pins, is in `doc/images/placement.png`
+(run `place-7`).
 
 ## Status
 
 The design is **not signed off**. The RTL, the testbench, the reference model
 and the flow from synthesis through clock trees, routing, repair, the ECO
 stage on the routed database, fill and GDS are in place at full size, with the
-hand-off views and integration notes. The last full sign-off is run
+hand-off views and integration notes.
+
+The flow at this commit places each SRAM's read staging flops under its
+`dout1` pins (run `place-7`), as the implementation plan's "SRAM reads" asks,
+and `make views` writes the Gray-bus report into the hand-off. That flow ran from
+synthesis through detailed routing, which ended with no violation. On the
+routed database's own extraction at ss_100C_1v60, before the ECO stage, the
+staging flops stand 14 um to 25 um from their pins with no buffer, and every
+SRAM read meets by 4.68 ns to 5.01 ns, so each holds with over 10 times the
+macro's typical clock-to-output (run `place-7`,
+`runs/excerpts/place-7-routed-paths.txt`). The ECO stage, the sign-off
+command and the hand-off views have not yet run on that layout.
+The figures below that name `signoff-16` or an earlier run were measured on
+the earlier layout, whose staging flops stood up to 1.5 mm from their macros.
+
+The last full sign-off is run
 `signoff-16` (commit `7f5f147`), whose verdict is SIGNOFF OPEN: 26 checks
 pass, among them LVS, DRC, routing, equivalence and slack, and three
 (antenna, clocks, electrical) are open, each with its row in
@@ -58,6 +75,9 @@ a review or a failing test.
 | Outline goals | die at most 6,450,000 um2, width over height 1.48 to 1.52 | die 3,103.8 x 2,075.2 um, 6,440,944 um2, 1.4957 | `signoff-16` |
 | Outline | 1.5:1 at 46% | core 3,085.2 x 2,053.6 um (1.502:1) at 46.12% | floorplan rules, `signoff-16` |
 | Unit regions | every unit in its region | 6 of 6 regions hold all their cells, the buffer pool's read muxes with engine 0 | floorplan rules, `signoff-16` |
+| SRAM read staging flops, placed and routed databases | within 100 um of their `dout1` pins, at most one buffer between (the plan's) | all 8 macros, farthest 24 um placed and 25 um routed, no buffer (up to 1,502 um and 15 buffers in the flow of `signoff-16`) | staging rule, `place-7` |
+| SRAM read slack, routed database before the ECO stage, ss_100C_1v60 | 0, holding with several times the macro's typical clock-to-output (the plan's) | 4.68 to 5.01 ns, over 10 times (0.228 ns and 1.6 times at `u_burst_ram_5` in `signoff-16`) | `place-7` |
+| Setup at placement, ss_100C_1v60, ideal clocks, staging flops beside their macros | core_clk WNS no worse than -0.6 ns | +0.13 ns, TNS 0 | `place-7` |
 | Setup at placement, ss_100C_1v60, ideal clocks | core_clk WNS no worse than -0.6 ns | +0.09 ns, TNS 0 | `place-6` |
 | core_clk insertion, ss_100C_1v60 | 3.5 ns | 5.37 ns at best over three trees (missed) | `cts-2` |
 | core_clk skew and insertion, ss / ff, placement parasitics | 0.6 ns and 3.5 ns | 1.44 / 0.57 ns and 5.38 / 2.16 ns (1.79 ns and 5.36 ns at ss in `cts-3`) | `cts-4` |
@@ -72,7 +92,7 @@ a review or a failing test.
 | ECO stage with repeaters on its input's wires and on the long and slow nets of its own global routes, clock gate copies split, slew, setup and hold repair there, delayed capture clocks, hold cells kept, diodes only, and two antenna rounds after detailed routing with the clock nets on their guides | routes after its repair | routes, 0 violations; setup -0.23 to +0.113 ns, slew misses 670 to 52, capacitance misses 42 to 1, antenna nets 4 | `eco-28` |
 | Full sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; antenna, clocks and electrical open | `signoff-16` |
 | LVS and DRC | clean | clean (89,159 m1.2 markers in `signoff-1`) | `signoff-16` |
-| Setup, func, ss_100C_1v60, extracted | 0 | +0.113 ns, from lane 0 to the alignment's head register; least SRAM read slack +0.228 ns (-0.068 ns in `signoff-12`) | `signoff-16` |
+| Setup, func, ss_100C_1v60, extracted | 0 | +0.113 ns, from lane 0 to the alignment's head register; least SRAM read slack +0.228 ns at `u_burst_ram_5`, which holds only while the macro's clock-to-output stays under 1.6 times the typical one (-0.068 ns in `signoff-12`) | `signoff-16` |
 | Hold, func, every corner | 0 | pass, +0.018 ns at ff | `signoff-16` |
 | Hold, shift and capture, tt / ff | 0 | +0.045 ns / +0.018 ns, pass at every corner (-0.003 ns at ff in `signoff-8`) | `signoff-16` |
 | Slew and capacitance, ss_100C_1v60 | 1.0 ns and Liberty's | 52 and 1 misses, worst 1.69 ns, the capacitance miss an SRAM output (133 and 2 in `signoff-13`) (missed) | `signoff-16` |
@@ -116,15 +136,23 @@ Closed in this state:
   splits each clock gate copy whose registers see slow edges into copies
   that each drive a group of at most 80 um (run `eco-28`). Fill and GDS
   follow.
-- Setup and hold in func, shift and capture at every corner (run
-  `signoff-16`). The worst setup path runs from lane 0's word register to
-  the alignment's head register (+0.113 ns), and the least SRAM read slack
-  is 0.228 ns, at `u_burst_ram_5`
-  (`runs/excerpts/signoff-16-worst-paths.txt`).
 - The hand-off views (`make views`), each read back by the tool that uses it,
-  with the pin order and the integration notes (`doc/integration.rst`). They
-  were last built and read back from the final database of run `signoff-16`,
-  and the integration notes give that run's figures.
+  with the pin order, the Gray-bus report at both corners and the integration
+  notes (`doc/integration.rst`). They were last built and read back from the
+  final database of run `signoff-16`, before `make views` wrote the Gray-bus
+  report, and the integration notes give that run's figures. The Gray-bus
+  step has not yet run inside `make views`, and `make views-test` has not
+  run with its two Gray-bus cases. Its read-back was run by hand on a report
+  of the placed database of `place-7` with ideal clocks, which it failed on
+  the verdict as it must, and on a copy without the fast corner and a missing
+  file, which it failed on those items.
+- The SRAM read staging flops beside their macros: global placement holds
+  each flop under its `dout1` pin, and a floorplan rule that CI runs holds all
+  eight macros' flops within 100 um of their pins with at most one buffer
+  between (`make check-staging` runs it on any database). On the placed
+  database of `place-7` the farthest flop stands 24 um from its pin with no
+  buffer, and on that of the flow of `signoff-16` the rule fails on all eight
+  macros (up to 1,502 um and 15 buffers).
 - The sign-off configuration's modes, crossings, structure allowances and
   SRAM pin limits.
 - The project's own checks, each with a failing case: floorplan, region and
@@ -136,6 +164,20 @@ Closed in this state:
 
 Open, each with a row in `signoff/pending`, figures from `signoff-16`:
 
+- Setup and hold: every item passes in func, shift and capture at every
+  corner in `signoff-16`, with the worst setup path from lane 0's word
+  register to the alignment's head register (+0.113 ns). That layout's
+  half-cycle SRAM reads, through up to 16 buffers, leave too little margin
+  for the macro's typical-only timing view: `u_burst_ram_5` meets by
+  0.228 ns, which holds only while the macro's clock-to-output at
+  ss_100C_1v60 stays under 1.6 times the typical 0.464 ns, `u_burst_ram_4` by
+  0.525 ns (2.2 times), `u_symbol_ram_0` by 0.771 ns (2.8 times) and
+  `u_symbol_ram_1` by 1.446 ns (4.2 times)
+  (`runs/excerpts/signoff-16-worst-paths.txt`). With the staging flops beside
+  their macros, the routed database before the ECO stage meets every read by
+  4.68 ns or more, and misses setup elsewhere by 0.293 ns, in engine 1's
+  rotator, which the ECO stage repairs (run `place-7`). Setup and hold of that
+  layout after the ECO stage are not yet measured.
 - Slew and capacitance: 52 slew misses at the slow corner, worst 1.69 ns,
   5 at the typical corner and none at the fast corner, and one SRAM output,
   `dout1[24]` of `u_burst_ram_3`, 1.4 fF over its own capacitance limit.
@@ -193,11 +235,6 @@ write-address staging registers into one register that drives all six
 macros, so those 41 nets span the whole macro array (`runs/place-5.rst`).
 The RTL is frozen and the merge is unchanged.
 
-Also noticed and left alone: the staging registers of some SRAM read paths
-stand far from their SRAM, so that the read path of `u_burst_ram_5` runs
-through fourteen buffers in its half cycle (`runs/eco-17.rst`). Moving them
-beside their SRAMs would change the placement under every stage.
-
 Also noticed and left alone: in the routed picture the column gaps of the
 middle macro row are filled with met4, and the global router takes nets
 between the two logic channels around that row rather than through a gap
@@ -216,9 +253,10 @@ NumPy and pytest.
 | `make ci` | The test command: model tests, rotation-table check, sign-off of lock, design, bench, mutants and coverage, the flow through scan stitching, the floorplan rules, the outline check, the failing cases of the own checks, and `signoff run --early` |
 | `make signoff` | The flow to GDS, `signoff run signoff/barwon_bdm.toml` with every check, and every own check and its failing case. It takes hours. `SIGNOFF_RECORD=1` writes the run's figures to `runs/signoff.csv` |
 | `make gds` | Every flow stage from synthesis to `build/barwon_bdm/final.gds`. `FLOW_ECO=no` leaves out the ECO stage on the routed database |
-| `make views` | The hand-off views in `build/barwon_bdm/handoff`: GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of the three modes and the pin order, each read back; `make views-test` shows each read-back failing on a bad copy |
+| `make views` | The hand-off views in `build/barwon_bdm/handoff`: GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of the three modes, the pin order and the Gray-bus report at both corners, each read back; `make views-test` shows each read-back failing on a bad copy |
 | `make place` | Synthesis through detailed placement, with the placement reports and picture |
 | `make clock-report`, `make gray-report`, `make scan-enable-report`, `make outline-report` | The own timing and outline checks |
+| `make check-staging` | The SRAM read staging rule on the final database, or on `STAGING_DB` |
 | `make path-excerpt` | The worst setup paths and every SRAM's worst read path at the slow corner, for the run records (`runs/excerpts/`) |
 | `make shift-sim`, `make reset-x-sim` | The scan shift and four-state reset simulations |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
