@@ -762,47 +762,6 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 step_done "Clock leaf split" $start
 
-# Free the hold cells on the port nets of failing setup paths
-# Test-mode hold repair on the routed database puts a delay cell on an input's port net for a shortfall under its margin. In run eco-29 such a cell of 1.28 ns on soft_ready left func setup missed by 0.19 ns at the stage's input, and setup repair could not mend it with the hold cells kept. A port path's hold counts from the clock's mean arrival at the block's registers in func, shift and capture alike (0.38 ns at ff_n40C_1v95 in each mode on that path), so each such cell is taken off here and the hold repair below gives the path what its hold needs, with setup in view.
-set start [clock seconds]
-set failing_ports [dict create]
-foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
-    set start_name [get_full_name [get_property $path_end startpoint]]
-    set port [$block findBTerm $start_name]
-    if {$port ne "NULL" && [$port getIoType] eq "INPUT"} {
-        dict set failing_ports $start_name 1
-    }
-}
-set freed_cells {}
-foreach name [dict keys $failing_ports] {
-    set port_net [[$block findBTerm $name] getNet]
-    set found 1
-    while {$found} {
-        set found 0
-        foreach iterm [$port_net getITerms] {
-            set inst [$iterm getInst]
-            if {![string match hold* [file tail [$inst getName]]] && ![string match sky130_fd_sc_hd__dly* [[$inst getMaster] getName]]} continue
-            set output_net [[$inst findITerm X] getNet]
-            if {$output_net eq "NULL" || [llength [$output_net getBTerms]] > 0} continue
-            lappend freed_cells "[$inst getName] ([[$inst getMaster] getName]) on $name"
-            foreach load [$output_net getITerms] {
-                if {[$load getInst] eq $inst} continue
-                $load disconnect
-                $load connect $port_net
-            }
-            odb::dbInst_destroy $inst
-            odb::dbNet_destroy $output_net
-            set found 1
-            break
-        }
-    }
-}
-foreach cell $freed_cells {
-    utl::info FLW 752 "Hold cell $cell taken off"
-}
-utl::info FLW 753 "[llength $freed_cells] hold cells taken off the port nets of [dict size $failing_ports] inputs that start failing setup paths"
-step_done "Port hold cells" $start
-
 # Keep every hold buffer and delay cell through the repair
 # Func times the paths between lane and core registers for their bound only, so setup repair took a test-mode hold buffer off such a path, and it missed hold in shift and capture by 0.003 ns (run signoff-8).
 set hold_cells {}
