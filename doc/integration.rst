@@ -11,9 +11,11 @@ specified in the Barwon-BDM interface document, and the floorplan and clocking
 in the Barwon-BDM implementation plan.
 
 The README gives the sign-off status of the release. The block is not yet
-signed off. The figures below come from run ``signoff-16``, the last full
-sign-off, and name the report that gives them, so that the release run can
-replace each one. Figures marked with another run name, such as
+signed off. The figures below come from run ``signoff-16``, the last sign-off
+of a layout that went through the ECO stage, and name the report that gives
+them, so that the release run can replace each one. The flow now places the
+SRAM read staging flops beside their macros, and its layout has been through
+the sign-off only without the ECO stage (run ``signoff-17``). Figures marked with another run name, such as
 ``signoff-1``, were measured on the database of that earlier run and show the
 order of magnitude only.
 

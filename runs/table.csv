@@ -65,3 +65,6 @@ eco-28,18196ff,ECO stage of eco-26 with clock gate copies split ahead of the rep
 signoff-15,49bd40f,full sign-off with the ECO stage of eco-26 (SIGNOFF OPEN: antenna 9; slew 40; clocks open),0.060,0.000,0.056,0,0,904062,102724
 signoff-16,7f5f147,full sign-off with the ECO stage of eco-28 (SIGNOFF OPEN: antenna 4; slew 52; clock pins over 150 ps 5; port skew open),0.113,0.000,0.018,0,0,907879,102724
 place-7,857af60,SRAM read staging flops held under their dout1 pins in global placement; flow rebuilt from synthesis through detailed routing (0 violations after 19 iterations; every SRAM read meets by 4.68 ns or more on the routed extraction; ECO stage not finished),0.134,0.000,0.166,0,0,3133833,106783
+eco-29,f7d83a8,trial: ECO stage on the layout of place-7 (stopped with DRT-0222 on two buffers that drove only diodes; setup -0.328 ns on the global routes at soft_ready behind a test-mode hold cell),,,,,,,
+eco-30,f955f63,trial: ECO stage with the port hold cells of failing setup paths freed and buffers driving nothing removed (stopped with GRT-0116 after the repeaters on the global routes; soft_ready setup -0.874 ns there),,,,,,,
+signoff-17,f955f63,full sign-off of the layout of place-7 without the ECO stage (SIGNOFF FAIL: setup -0.293 ns; antenna 286; slew 307; clocks open; every SRAM read meets by 4.682 ns or more),-0.293,-2.944,0.029,0,0,868591,102724

@@ -12,14 +12,12 @@ in sky130hd with `core_clk` at 83.3 MHz (12.0 ns), eight
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows met2 to met5 of the routed GDS of the sixteenth full pass (run
-`signoff-16`, made by `flow/scripts/gds_picture.py`): the lanes, capture and
-the estimator in their regions of the west strip, the engines filling the two
-channels between the three rows of macros, `soft_out` in the ninth slot, and
-the met4 and met5 power straps. That layout predates the staging flops beside
-their macros. The placement of the flow at this commit, with unit regions and
-the staging flops under their SRAM pins, is in `doc/images/placement.png`
-(run `place-7`).
+The picture shows met2 to met5 of the routed GDS of run `signoff-17` (made by
+`flow/scripts/gds_picture.py`): the lanes, capture and the estimator in their
+regions of the west strip, the engines filling the two channels between the
+three rows of macros, `soft_out` in the ninth slot, and the met4 and met5
+power straps. It is the layout of run `place-7`, with the staging flops under
+their SRAM pins, taken to GDS from detailed routing without the ECO stage.
 
 ## Status
 
@@ -30,35 +28,40 @@ hand-off views and integration notes.
 
 The flow at this commit places each SRAM's read staging flops under its
 `dout1` pins (run `place-7`), as the implementation plan's "SRAM reads" asks,
-and `make views` writes the Gray-bus report into the hand-off. That flow ran from
-synthesis through detailed routing, which ended with no violation. On the
-routed database's own extraction at ss_100C_1v60, before the ECO stage, the
-staging flops stand 14 um to 25 um from their pins with no buffer, and every
-SRAM read meets by 4.68 ns to 5.01 ns, so each holds with over 10 times the
-macro's typical clock-to-output (run `place-7`,
-`runs/excerpts/place-7-routed-paths.txt`). The ECO stage, the sign-off
-command and the hand-off views have not yet run on that layout.
-The figures below that name `signoff-16` or an earlier run were measured on
-the earlier layout, whose staging flops stood up to 1.5 mm from their macros.
+and `make views` writes the Gray-bus report into the hand-off. That layout ran
+from synthesis through detailed routing with no violation. The ECO stage has
+not yet finished on it. Its first run stopped at detailed routing on two
+buffers that drove only antenna diodes (run `eco-29`), which the stage now
+removes. Its second run also took the test-mode hold cell off `soft_ready`'s
+port net, which made that input's setup worse, and stopped with congestion
+after its repeaters (run `eco-30`). That step is out of the stage again.
 
-The last full sign-off is run
-`signoff-16` (commit `7f5f147`), whose verdict is SIGNOFF OPEN: 26 checks
-pass, among them LVS, DRC, routing, equivalence and slack, and three
-(antenna, clocks, electrical) are open, each with its row in
-`signoff/pending`. Every setup and hold item passes in func, shift and
-capture at every corner. The eighth to sixteenth passes changed only the ECO
-stage. Against `signoff-13`, three changes to it take the antenna nets from
-117 to 4, the register clock pins over 150 ps from 269 to 5, the slew misses
-at the slow corner from 133 to 52 and their worst from 2.40 ns to 1.69 ns,
-and func setup from +0.066 ns to +0.113 ns, while hold at the fast corner
-narrows from +0.021 ns to +0.018 ns. Two antenna rounds on the routed wires
-keep the clock nets on their guides (runs `eco-24` and `eco-25`), a lighter
-antenna repair on the stage's global routes cuts the detours that its diodes
-made (probe `antenna-2`, run `eco-26`), and each clock gate copy whose
-registers saw slow edges is split into copies that each drive a group of at
-most 80 um (run `eco-28`). `runs/signoff-16.rst` gives the figures, and
-`signoff-14` and `signoff-15` the steps between. Each figure below names its
-run, and `runs/table.csv` gives the commit each run was made from.
+To measure the SRAM reads with the sign-off command and to build the
+hand-off, the layout of `place-7` went to GDS from detailed routing without
+the ECO stage (`FLOW_ECO=no`) and through `make signoff` (run `signoff-17`,
+commit `f955f63`, whose ECO stage it did not run). Its verdict is SIGNOFF FAIL.
+Setup in func at ss_100C_1v60 misses by 0.293 ns at 26 endpoints, in engine
+1's rotator, and slew, antenna and clock items are open, all of which the ECO
+stage repairs. Every hold item passes in func, shift and capture at every
+corner, and LVS, DRC, routing, equivalence, IR drop and the gate-level
+simulations pass. Every SRAM read meets by 4.682 ns to 5.011 ns at ss_100C_1v60 on the
+sign-off's parasitics, so each holds with over 10 times the macro's typical
+clock-to-output, and the staging rule passes on the final database. `make
+views` built that run's hand-off with the Gray-bus report at both corners,
+and `make views-test` failed all 17 bad copies as it must.
+
+The last sign-off of a layout with the ECO stage is run `signoff-16` (commit
+`7f5f147`, verdict SIGNOFF OPEN: 26 checks pass, antenna, clocks and
+electrical open). Its layout predates the staging flops beside their macros,
+which stood up to 1.5 mm away, and its half-cycle SRAM reads met by 0.228 ns
+at the least. Figures below that name `signoff-16` or an earlier run come from
+that layout. The eighth to sixteenth passes changed only the ECO stage.
+Against `signoff-13`, three changes to it take the antenna nets from 117 to 4,
+the register clock pins over 150 ps from 269 to 5, the slew misses at the slow
+corner from 133 to 52 and their worst from 2.40 ns to 1.69 ns, and func setup
+from +0.066 ns to +0.113 ns (runs `eco-24` to `eco-28`, `runs/signoff-16.rst`).
+Each figure below names its run, and `runs/table.csv` gives the commit each run
+was made from.
 
 **RTL freeze** is declared at commit `06151ad`, and every run from `place-4`
 on is made from the frozen RTL. Later RTL changes need a reason from a report,
@@ -76,7 +79,9 @@ a review or a failing test.
 | Outline | 1.5:1 at 46% | core 3,085.2 x 2,053.6 um (1.502:1) at 46.12% | floorplan rules, `signoff-16` |
 | Unit regions | every unit in its region | 6 of 6 regions hold all their cells, the buffer pool's read muxes with engine 0 | floorplan rules, `signoff-16` |
 | SRAM read staging flops, placed and routed databases | within 100 um of their `dout1` pins, at most one buffer between (the plan's) | all 8 macros, farthest 24 um placed and 25 um routed, no buffer (up to 1,502 um and 15 buffers in the flow of `signoff-16`) | staging rule, `place-7` |
+| SRAM read staging flops, final database without the ECO stage | within 100 um, at most one buffer | all 8 macros, farthest 25.1 um, no buffer | staging rule, `signoff-17` |
 | SRAM read slack, routed database before the ECO stage, ss_100C_1v60 | 0, holding with several times the macro's typical clock-to-output (the plan's) | 4.68 to 5.01 ns, over 10 times (0.228 ns and 1.6 times at `u_burst_ram_5` in `signoff-16`) | `place-7` |
+| SRAM read slack, final database without the ECO stage, sign-off parasitics, ss_100C_1v60 | 0, holding with several times the macro's typical clock-to-output (the plan's) | 4.682 ns to 5.011 ns, over 10 times | `signoff-17` path excerpt |
 | Setup at placement, ss_100C_1v60, ideal clocks, staging flops beside their macros | core_clk WNS no worse than -0.6 ns | +0.13 ns, TNS 0 | `place-7` |
 | Setup at placement, ss_100C_1v60, ideal clocks | core_clk WNS no worse than -0.6 ns | +0.09 ns, TNS 0 | `place-6` |
 | core_clk insertion, ss_100C_1v60 | 3.5 ns | 5.37 ns at best over three trees (missed) | `cts-2` |
@@ -91,9 +96,12 @@ a review or a failing test.
 | Test-mode hold repair on the routed database, ff | 0 | shift -0.034 to +0.081 ns, capture +0.101 ns | `eco-8` |
 | ECO stage with repeaters on its input's wires and on the long and slow nets of its own global routes, clock gate copies split, slew, setup and hold repair there, delayed capture clocks, hold cells kept, diodes only, and two antenna rounds after detailed routing with the clock nets on their guides | routes after its repair | routes, 0 violations; setup -0.23 to +0.113 ns, slew misses 670 to 52, capacitance misses 42 to 1, antenna nets 4 | `eco-28` |
 | Full sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; antenna, clocks and electrical open | `signoff-16` |
+| Full sign-off verdict, layout of `place-7` without the ECO stage | SIGNOFF PASS | SIGNOFF FAIL: slack fails (setup), antenna, clocks and electrical open, every other check passes | `signoff-17` |
 | LVS and DRC | clean | clean (89,159 m1.2 markers in `signoff-1`) | `signoff-16` |
 | Setup, func, ss_100C_1v60, extracted | 0 | +0.113 ns, from lane 0 to the alignment's head register; least SRAM read slack +0.228 ns at `u_burst_ram_5`, which holds only while the macro's clock-to-output stays under 1.6 times the typical one (-0.068 ns in `signoff-12`) | `signoff-16` |
+| Setup, func, ss_100C_1v60, extracted, without the ECO stage | 0 | -0.293 ns at 26 endpoints, in engine 1's rotator (missed) | `signoff-17` |
 | Hold, func, every corner | 0 | pass, +0.018 ns at ff | `signoff-16` |
+| Hold, func, shift and capture, every corner, without the ECO stage | 0 | pass | `signoff-17` |
 | Hold, shift and capture, tt / ff | 0 | +0.045 ns / +0.018 ns, pass at every corner (-0.003 ns at ff in `signoff-8`) | `signoff-16` |
 | Slew and capacitance, ss_100C_1v60 | 1.0 ns and Liberty's | 52 and 1 misses, worst 1.69 ns, the capacitance miss an SRAM output (133 and 2 in `signoff-13`) (missed) | `signoff-16` |
 | Clock-pin slew at tt, port skew func / test | 150 ps, 0.5 ns / 1.5 ns | 5 pins up to 0.22 ns (269 in `signoff-13`), 0.85 ns / 1.90 ns (missed) | `signoff-16` |
@@ -101,6 +109,8 @@ a review or a failing test.
 | Static IR drop, power | 3% | 0.56%, 208.7 mW | `signoff-16` |
 | core_clk insertion and skew, final database, ss / ff | 3.5 ns and 0.6 ns | 5.92 / 2.16 ns and 1.78 / 0.62 ns (missed; skew at ff by 0.015 ns) | `signoff-16` clock report |
 | Gray buses, both corners | 1.0 ns spread, 6.0 ns longest bit | pass, widest 0.84 ns, longest 4.91 ns | `signoff-16` Gray-bus report |
+| Gray buses in the hand-off, both corners | 1.0 ns spread, 6.0 ns longest bit | pass, widest 0.907 ns and longest 4.909 ns at ss_100C_1v60, 0.267 ns and 1.698 ns at ff_n40C_1v95 | `make views` on `signoff-17` |
+| Hand-off read-backs and their bad copies | each view read back, each bad copy failed | all views read back, 17 of 17 bad copies failed | `make views` and `make views-test` on `signoff-17` |
 | Shift simulation (12 chains), four-state reset simulation | pass | pass on the final netlist | `signoff-16` |
 | rtl check on the frozen RTL | pass | 7 of 8 items pass, and the eighth only asks to remove the pending row | clock-tree database of `cts-3` |
 | Crossings and structure in func, shift and capture | pass | pass | clock-tree database of `cts-3` |
@@ -134,25 +144,28 @@ Closed in this state:
   routed wires in two rounds, with the clock nets kept on their guides, and
   routes in detail again (runs `eco-24` to `eco-26`). Ahead of its repair it
   splits each clock gate copy whose registers see slow edges into copies
-  that each drive a group of at most 80 um (run `eco-28`). Fill and GDS
-  follow.
+  that each drive a group of at most 80 um (run `eco-28`), and once the old
+  diodes are off it removes the buffers that are left driving nothing (run
+  `eco-29`). Fill and GDS follow. On the layout of `place-7` each step up to
+  detailed routing found work in run `eco-29` (one buffer chain, 39
+  repeaters on the input's wires, 52 clock nets split with 104 gate copies, 308 and 80
+  repeaters on the global routes, 28 antenna nets on them), and the stage has
+  not yet run to its end there.
 - The hand-off views (`make views`), each read back by the tool that uses it,
   with the pin order, the Gray-bus report at both corners and the integration
   notes (`doc/integration.rst`). They were last built and read back from the
-  final database of run `signoff-16`, before `make views` wrote the Gray-bus
-  report, and the integration notes give that run's figures. The Gray-bus
-  step has not yet run inside `make views`, and `make views-test` has not
-  run with its two Gray-bus cases. Its read-back was run by hand on a report
-  of the placed database of `place-7` with ideal clocks, which it failed on
-  the verdict as it must, and on a copy without the fast corner and a missing
-  file, which it failed on those items.
+  final database of run `signoff-17`, and `make views-test` failed each of its
+  17 bad copies, the missing Gray-bus report and the one without its fast
+  corner among them. The integration notes give the figures of `signoff-16`,
+  the last sign-off of a layout with the ECO stage.
 - The SRAM read staging flops beside their macros: global placement holds
   each flop under its `dout1` pin, and a floorplan rule that CI runs holds all
   eight macros' flops within 100 um of their pins with at most one buffer
-  between (`make check-staging` runs it on any database). On the placed
-  database of `place-7` the farthest flop stands 24 um from its pin with no
-  buffer, and on that of the flow of `signoff-16` the rule fails on all eight
-  macros (up to 1,502 um and 15 buffers).
+  between (`make check-staging` runs it on any database, and `make signoff`
+  on the final one). The farthest flop stands 24 um from its pin with no
+  buffer on the placed database of `place-7` and 25 um with no buffer on the final
+  database of `signoff-17`. On the placed database of the flow of `signoff-16`
+  the rule fails on all eight macros (up to 1,502 um and 15 buffers).
 - The sign-off configuration's modes, crossings, structure allowances and
   SRAM pin limits.
 - The project's own checks, each with a failing case: floorplan, region and
@@ -162,22 +175,33 @@ Closed in this state:
 - The third design review of the plan's changes, with the run that covers
   each case (`doc/design_review.rst`).
 
-Open, each with a row in `signoff/pending`, figures from `signoff-16`:
+Open, each with a row in `signoff/pending`, figures from `signoff-16` unless another run is named:
 
-- Setup and hold: every item passes in func, shift and capture at every
-  corner in `signoff-16`, with the worst setup path from lane 0's word
-  register to the alignment's head register (+0.113 ns). That layout's
+- The ECO stage on the layout with the staging flops beside their macros,
+  and its sign-off. The stage has not yet run to its end on that layout (runs
+  `eco-29` and `eco-30`). Without it, that layout misses setup by 0.293 ns in
+  engine 1's rotator, and every hold item passes (run `signoff-17`). On the
+  stage's global routes in `eco-29`, after its repair, setup still missed by
+  0.328 ns at 3 endpoints, all from the input `soft_ready` to `u_soft_out`.
+  That path carries a delay cell of 1.28 ns on the port net, which the
+  test-mode hold repair in shift placed, and one inside `u_soft_out`, and
+  the stage keeps both through its setup repair. `soft_tag[3]`'s clock
+  arrives 0.07 ns before `core_clk`'s mean at ss_100C_1v60 and 0.50 ns after
+  it at ff_n40C_1v95, so its path needs at least 0.51 ns at the fast corner
+  and with both cells it misses setup at the slow one
+  (`runs/eco-30.rst`).
+- Setup and hold of the earlier layout: every item passes in func, shift and
+  capture at every corner in `signoff-16`, with the worst setup path from
+  lane 0's word register to the alignment's head register (+0.113 ns). Its
   half-cycle SRAM reads, through up to 16 buffers, leave too little margin
   for the macro's typical-only timing view: `u_burst_ram_5` meets by
   0.228 ns, which holds only while the macro's clock-to-output at
   ss_100C_1v60 stays under 1.6 times the typical 0.464 ns, `u_burst_ram_4` by
   0.525 ns (2.2 times), `u_symbol_ram_0` by 0.771 ns (2.8 times) and
   `u_symbol_ram_1` by 1.446 ns (4.2 times)
-  (`runs/excerpts/signoff-16-worst-paths.txt`). With the staging flops beside
-  their macros, the routed database before the ECO stage meets every read by
-  4.68 ns or more, and misses setup elsewhere by 0.293 ns, in engine 1's
-  rotator, which the ECO stage repairs (run `place-7`). Setup and hold of that
-  layout after the ECO stage are not yet measured.
+  (`runs/excerpts/signoff-16-worst-paths.txt`). On the layout of `place-7`
+  without the ECO stage every read meets by 4.682 ns to 5.011 ns (run `signoff-17`,
+  `runs/excerpts/signoff-17-worst-paths.txt`).
 - Slew and capacitance: 52 slew misses at the slow corner, worst 1.69 ns,
   5 at the typical corner and none at the fast corner, and one SRAM output,
   `dout1[24]` of `u_burst_ram_3`, 1.4 fF over its own capacitance limit.
