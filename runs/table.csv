@@ -68,3 +68,4 @@ place-7,857af60,SRAM read staging flops held under their dout1 pins in global pl
 eco-29,f7d83a8,trial: ECO stage on the layout of place-7 (stopped with DRT-0222 on two buffers that drove only diodes; setup -0.328 ns on the global routes at soft_ready behind a test-mode hold cell),,,,,,,
 eco-30,f955f63,trial: ECO stage with the port hold cells of failing setup paths freed and buffers driving nothing removed (stopped with GRT-0116 after the repeaters on the global routes; soft_ready setup -0.874 ns there),,,,,,,
 signoff-17,f955f63,full sign-off of the layout of place-7 without the ECO stage (SIGNOFF FAIL: setup -0.293 ns; antenna 286; slew 307; clocks open; every SRAM read meets by 4.682 ns or more),-0.293,-2.944,0.029,0,0,868591,102724
+eco-31,4617f35,ECO stage on the layout of place-7 with buffers driving nothing removed (routes with 0 violations; setup -0.198 ns at 20 endpoints on the stage's extraction; slew 6; antenna 6; not signed off),-0.198,-3.61,0.047,0,0,,

@@ -29,12 +29,17 @@ hand-off views and integration notes.
 The flow at this commit places each SRAM's read staging flops under its
 `dout1` pins (run `place-7`), as the implementation plan's "SRAM reads" asks,
 and `make views` writes the Gray-bus report into the hand-off. That layout ran
-from synthesis through detailed routing with no violation. The ECO stage has
-not yet finished on it. Its first run stopped at detailed routing on two
+from synthesis through detailed routing with no violation. The first run of
+the ECO stage on it stopped at detailed routing on two
 buffers that drove only antenna diodes (run `eco-29`), which the stage now
 removes. Its second run also took the test-mode hold cell off `soft_ready`'s
 port net, which made that input's setup worse, and stopped with congestion
 after its repeaters (run `eco-30`). That step is out of the stage again.
+The stage of this commit then ran to its end and routed with no violation
+(run `eco-31`). On its own extraction setup misses by 0.198 ns at 20
+endpoints, from the estimator's `engine_start[1]` to engine 1's clock gate
+copies, hold passes, 6 pins are over the slew limit and 6 nets break an
+antenna rule. The sign-off has not yet run on that database.
 
 To measure the SRAM reads with the sign-off command and to build the
 hand-off, the layout of `place-7` went to GDS from detailed routing without
@@ -149,8 +154,8 @@ Closed in this state:
   `eco-29`). Fill and GDS follow. On the layout of `place-7` each step up to
   detailed routing found work in run `eco-29` (one buffer chain, 39
   repeaters on the input's wires, 52 clock nets split with 104 gate copies, 308 and 80
-  repeaters on the global routes, 28 antenna nets on them), and the stage has
-  not yet run to its end there.
+  repeaters on the global routes, 28 antenna nets on them), and the stage ran
+  to its end there in run `eco-31`.
 - The hand-off views (`make views`), each read back by the tool that uses it,
   with the pin order, the Gray-bus report at both corners and the integration
   notes (`doc/integration.rst`). They were last built and read back from the
@@ -178,8 +183,10 @@ Closed in this state:
 Open, each with a row in `signoff/pending`, figures from `signoff-16` unless another run is named:
 
 - The ECO stage on the layout with the staging flops beside their macros,
-  and its sign-off. The stage has not yet run to its end on that layout (runs
-  `eco-29` and `eco-30`). Without it, that layout misses setup by 0.293 ns in
+  and its sign-off. The stage stopped twice on that layout (runs `eco-29` and
+  `eco-30`) and ran to its end in run `eco-31`, whose database has not been
+  through the sign-off. On the stage's own extraction setup misses by
+  0.198 ns at 20 endpoints. Without it, that layout misses setup by 0.293 ns in
   engine 1's rotator, and every hold item passes (run `signoff-17`). On the
   stage's global routes in `eco-29`, after its repair, setup still missed by
   0.328 ns at 3 endpoints, all from the input `soft_ready` to `u_soft_out`.
