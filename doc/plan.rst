@@ -747,7 +747,8 @@ phase.
      - 6
 
 At four words of skew the buffer keeps a margin of two words to eight over
-every clock phase. An overflow would take more than 5.5 words (220 ns) of skew.
+every clock phase. While the core is aligned, an overflow would take more than
+5.5 words (220 ns) of skew.
 In a search that starts with drained buffers, as after a reset, the early
 lane's marker waits in its head for at most 16 core cycles before the search
 gives up, which is no longer than a skew of 4.5 words, so such a search never
