@@ -122,7 +122,8 @@ dict for {root_name removed} $tree_roots {
     set root [$block findNet $root_name]
     dict set tree_nets $root_name 1
 
-    # Cluster the loads by location, a buffer for each group, level by level up to the driver
+    # Cluster the loads by location, a buffer for each group, level by level up to one buffer
+    # Above the leaves each buffer drives two, since a chain's loads can stretch along a channel. In run eco-32 the 607 loads spanned 2.1 mm, and eight buffers across that span on the root left 575 fF on the driving NAND gate and 2.6 ns of slew at their inputs (run signoff-19, stopped).
     set level_pins {}
     foreach iterm [$root getITerms] {
         if {[$iterm getIoType] ne "INPUT"} continue
@@ -131,14 +132,15 @@ dict for {root_name removed} $tree_roots {
     }
     set load_count [llength $level_pins]
     set level 0
-    while {[llength $level_pins] > $::env(ECO_CHAIN_FANOUT)} {
+    set fanout $::env(ECO_CHAIN_FANOUT)
+    while {[llength $level_pins] > 1} {
         set groups [list $level_pins]
         set split 1
         while {$split} {
             set split 0
             set next_groups {}
             foreach group $groups {
-                if {[llength $group] <= $::env(ECO_CHAIN_FANOUT)} {
+                if {[llength $group] <= $fanout} {
                     lappend next_groups $group
                     continue
                 }
@@ -163,12 +165,34 @@ dict for {root_name removed} $tree_roots {
             lappend level_pins [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] [get_full_name $buffer]/A]
             incr index
         }
+        set fanout 2
         incr level
     }
+
+    # Drive the top buffer from a buffer beside the root's driver
+    lassign [[[$block findInst $driver_name] findITerm $driver_pin] getAvgXY] found x y
+    insert_buffer -buffer_cell $::env(ECO_CHAIN_BUFFER) -net [get_nets $root_name] -load_pins [get_pins [lindex $level_pins 0 2]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ${root_name}_patch_driver -net_name ${root_name}_patch_driver_net
+    incr level
     utl::info FLW 765 "$root_name: $removed chain buffers replaced by a tree of $level levels over $load_count loads"
 }
 
-# Legalize the new buffers only
+# Give each new buffer an antenna diode at its input
+# The nets of the tree span up to a millimetre, and in run signoff-19 the root's net broke the met3 antenna rule at a ratio of 677 against 400.
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set diodes 0
+foreach inst [$block getInsts] {
+    if {[dict exists $old_cells [$inst getName]] || [$inst getMaster] eq $diode_master} continue
+    set diode [odb::dbInst_create $block $diode_master [$inst getName]_diode]
+    lassign [$inst getLocation] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect [[$inst findITerm A] getNet]
+    incr diodes
+}
+utl::info FLW 774 "$diodes antenna diodes added"
+
+# Legalize the new cells only
 set start [clock seconds]
 set locked {}
 set new_cells {}
@@ -186,7 +210,7 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-utl::info FLW 766 "[llength $new_cells] buffers added"
+utl::info FLW 766 "[llength $new_cells] cells added"
 step_done "Legalization" $start
 
 # Take the wires off the roots and the new buffers' nets, and route them globally
