@@ -69,3 +69,8 @@ eco-29,f7d83a8,trial: ECO stage on the layout of place-7 (stopped with DRT-0222 
 eco-30,f955f63,trial: ECO stage with the port hold cells of failing setup paths freed and buffers driving nothing removed (stopped with GRT-0116 after the repeaters on the global routes; soft_ready setup -0.874 ns there),,,,,,,
 signoff-17,f955f63,full sign-off of the layout of place-7 without the ECO stage (SIGNOFF FAIL: setup -0.293 ns; antenna 286; slew 307; clocks open; every SRAM read meets by 4.682 ns or more),-0.293,-2.944,0.029,0,0,868591,102724
 eco-31,4617f35,ECO stage on the layout of place-7 with buffers driving nothing removed (routes with 0 violations; setup -0.198 ns at 20 endpoints on the stage's extraction; slew 6; antenna 6; not signed off),-0.198,-3.61,0.047,0,0,,
+signoff-18,883a5ef,full sign-off of the layout of place-7 with the ECO stage of eco-31 (SIGNOFF OPEN: setup -0.198 ns at 20 engine 1 clock gate copies behind a 41-buffer chain; antenna 6; slew 6; clocks open; every SRAM read meets by 4.670 ns or more),-0.198,-3.612,0.047,0,0,893984,102724
+eco-32,5d6516a,chain patch stage on the database of eco-31 (41-buffer chain of engine 1's gate-copy enable replaced by 72 buffers in two levels; routes with 0 violations; setup +0.044 ns on the stage's extraction; antenna 7),0.044,0.000,0.045,0,0,,
+signoff-19,5d6516a,full sign-off of the database of eco-32 (stopped after the timing checks: setup and hold pass; slew 15 at ss and capacitance 1 on the patch's root net; antenna 7),,,,,,,
+eco-33,f35d085,chain patch stage with a binary tree above the leaves, a driver buffer and a diode on each new buffer (128 buffers in 8 levels; routes with 0 violations; setup +0.046 ns on the stage's extraction; slew 6; antenna 6),0.046,0.000,0.047,0,0,,
+signoff-20,a902985,full sign-off of the layout of place-7 with the ECO stage and the chain patch (SIGNOFF OPEN: 26 checks pass; antenna 6; slew 6; clocks open; setup +0.046 ns; every SRAM read meets by 4.671 ns or more),0.046,0.000,0.047,0,0,895364,102724
