@@ -6,6 +6,7 @@ include flow/settings_test_hold.mk
 include flow/settings_route.mk
 include flow/settings_repair.mk
 -include flow/settings_eco.mk
+include flow/settings_clock_patch.mk
 
 # Tools and kits, where the environment does not name them
 export FLOW_HOME ?= /opt/orfs/flow
@@ -47,10 +48,11 @@ eco_shift_hold_key := $(call content_key,$(detail_route_key),constraints/shift.s
 eco_capture_hold_key := $(call content_key,$(eco_shift_hold_key),constraints/capture.sdc flow/settings_eco.mk flow/scripts/extract.tcl flow/scripts/eco_test_hold.tcl)
 eco_key := $(call content_key,$(eco_capture_hold_key),flow/settings_eco.mk flow/scripts/routing_layers.tcl flow/scripts/clock_nets.tcl flow/scripts/extract.tcl flow/scripts/eco.tcl)
 eco_chain_key := $(call content_key,$(eco_key),flow/settings_eco.mk flow/scripts/routing_layers.tcl flow/scripts/extract.tcl flow/scripts/eco_chain.tcl)
+eco_clock_key := $(call content_key,$(eco_chain_key),flow/settings_eco.mk flow/settings_clock_patch.mk flow/scripts/routing_layers.tcl flow/scripts/extract.tcl flow/scripts/eco_clock.tcl)
 # FLOW_ECO=no takes the finish stage straight from detailed routing, for a run that leaves the ECO stages out
 FLOW_ECO ?= yes
-finish_input = $(if $(filter no,$(FLOW_ECO)),detail_route.$(detail_route_key),eco_chain.$(eco_chain_key))
-finish_db = $(if $(filter no,$(FLOW_ECO)),routed.odb,eco_chain.odb)
+finish_input = $(if $(filter no,$(FLOW_ECO)),detail_route.$(detail_route_key),eco_clock.$(eco_clock_key))
+finish_db = $(if $(filter no,$(FLOW_ECO)),routed.odb,eco_clock.odb)
 finish_key := $(call content_key,$(FLOW_ECO) $(finish_input),flow/scripts/finish.tcl)
 gds_key := $(call content_key,$(finish_key),flow/flow.mk)
 
@@ -67,7 +69,7 @@ define run_stage
 endef
 
 .PHONY: synth floorplan scan pdn tap global_place stitch place flow-reports check-floorplan check-floorplan-test
-.PHONY: cts shift_hold capture_hold global_route grt_repair detail_route eco_shift_hold eco_capture_hold eco eco_chain finish gds
+.PHONY: cts shift_hold capture_hold global_route grt_repair detail_route eco_shift_hold eco_capture_hold eco eco_chain eco_clock finish gds
 
 synth: $(FLOW_STAMPS)/synth.$(synth_key)
 floorplan: $(FLOW_STAMPS)/floorplan.$(floorplan_key)
@@ -88,6 +90,7 @@ eco_shift_hold: $(FLOW_STAMPS)/eco_shift_hold.$(eco_shift_hold_key)
 eco_capture_hold: $(FLOW_STAMPS)/eco_capture_hold.$(eco_capture_hold_key)
 eco: $(FLOW_STAMPS)/eco.$(eco_key)
 eco_chain: $(FLOW_STAMPS)/eco_chain.$(eco_chain_key)
+eco_clock: $(FLOW_STAMPS)/eco_clock.$(eco_clock_key)
 finish: $(FLOW_STAMPS)/finish.$(finish_key)
 gds: $(FLOW_STAMPS)/gds.$(gds_key)
 
@@ -160,6 +163,10 @@ $(FLOW_STAMPS)/eco.$(eco_key): $(FLOW_STAMPS)/eco_capture_hold.$(eco_capture_hol
 # Rebuild the buffer chains that still end at failing setup endpoints as trees, on the routed database
 $(FLOW_STAMPS)/eco_chain.$(eco_chain_key): $(FLOW_STAMPS)/eco.$(eco_key)
 	$(call run_stage,eco_chain,$(FLOW_BUILD)/eco.odb,$(FLOW_BUILD)/eco_chain.odb,1)
+
+# Remove the clock trees' far dummy loads, move far registers to nearer tiles and far tree buffers towards their loads, and repair antennas at their pins
+$(FLOW_STAMPS)/eco_clock.$(eco_clock_key): $(FLOW_STAMPS)/eco_chain.$(eco_chain_key)
+	$(call run_stage,eco_clock,$(FLOW_BUILD)/eco_chain.odb,$(FLOW_BUILD)/eco_clock.odb,1)
 
 $(FLOW_STAMPS)/finish.$(finish_key): $(FLOW_STAMPS)/$(finish_input)
 	$(call run_stage,finish,$(FLOW_BUILD)/$(finish_db),$(FLOW_BUILD)/final.odb,1)
