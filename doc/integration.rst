@@ -11,7 +11,7 @@ specified in the Barwon-BDM interface document, and the floorplan and clocking
 in the Barwon-BDM implementation plan.
 
 The README gives the sign-off status of the release. The block is not yet
-signed off. The figures below come from run ``signoff-20`` and name the
+signed off. The figures below come from run ``signoff-21`` and name the
 report that gives them, so that the release run can replace each one. Figures
 marked with another run name, such as ``signoff-1``, were measured on the
 database of that earlier run and show the order of magnitude only.
@@ -104,7 +104,7 @@ apply to the netlist, not to the timing models.
 Outline, layers and pins
 ------------------------
 
-The abstract's ``SIZE`` gives the outline. In run ``signoff-20`` the die is
+The abstract's ``SIZE`` gives the outline. In run ``signoff-21`` the die is
 3,103.785 um by 2,075.190 um. The block routes signals on met1 to met5 and its
 power grid on met4 (vertical straps) and met5 (horizontal straps), and met5 is
 the top routing layer of the kit. The abstract therefore blocks li1 and met1
@@ -179,7 +179,7 @@ balancing against the chip.
      - 0.5 ns skew, 3.0 ns insertion
 
 The release run gives the insertion delay and skew of each clock, and the
-table gives those of run ``signoff-20``. The project's clock report (``make clock-report``, which ``make signoff`` runs on
+table gives those of run ``signoff-21``. The project's clock report (``make clock-report``, which ``make signoff`` runs on
 the final database into ``build/own_checks/clock_report_<corner>.txt``) gives
 the latest arrival at a register or SRAM clock pin less the arrival at the
 clock pin as insertion, and the latest less the earliest arrival as skew, at
@@ -197,22 +197,22 @@ measured. All of these figures include the 5% late derate of the constraints.
      - Report that gives it
    * - ``core_clk``
      - ss_100C_1v60
-     - 5.97
-     - 2.19
+     - 5.49
+     - 1.71
      - clock report at ss_100C_1v60
    * - ``core_clk``
      - tt_025C_1v80
-     - 3.12
+     - 2.89
      - not measured
      - ``max_clock_tree_path`` arc of the tt_025C_1v80 model
    * - ``core_clk``
      - ff_n40C_1v95
-     - 2.16
-     - 0.73
+     - 2.02
+     - 0.60
      - clock report at ff_n40C_1v95
    * - ``axi_clk``
      - ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
-     - mean 4.57, 2.44 (arc), mean 1.64
+     - mean 4.55, 2.43 (arc), mean 1.64
      - mean 0.04 and 0.07 from ``core_clk``'s mean at ss and ff
      - as for ``core_clk``
    * - ``lane_clk0`` to ``lane_clk3``
@@ -222,7 +222,7 @@ measured. All of these figures include the 5% late derate of the constraints.
      - as for ``core_clk``
 
 The clock report gives ``axi_clk`` as its mean insertion against
-``core_clk``'s mean (4.61 ns at ss_100C_1v60 and 1.71 ns at ff_n40C_1v95),
+``core_clk``'s mean (4.59 ns at ss_100C_1v60 and 1.70 ns at ff_n40C_1v95),
 since the plan bounds the difference of the two means.
 
 Port budgets
@@ -288,7 +288,7 @@ The soft-bit outputs come straight from flops at the east pins, and
 ``soft_ready`` reaches only the skid buffer's select and enables. The timing
 models of run ``signoff-1`` have combinational arcs from ``s_axi_awvalid`` and
 ``s_axi_wvalid`` to ``s_axi_awready`` and ``s_axi_wready``, as do those of run
-``signoff-20``, so the AXI master
+``signoff-21``, so the AXI master
 must not make either valid depend on either ready, as the AXI protocol already
 requires.
 
@@ -359,7 +359,7 @@ The flow inserts 12 scan chains. Chain k runs from ``scan_in[k]`` to
 latches. Each ``scan_out`` is gated by ``scan_en``, so it stays low in
 functional operation. Shift at 20 MHz with ``scan_en`` and ``test_mode`` high
 and the test clock on all six clock pins. The chain lengths below are those of
-run ``signoff-20``. The release run's ``build/barwon_bdm/reports/scan_chains.txt``
+run ``signoff-21``. The release run's ``build/barwon_bdm/reports/scan_chains.txt``
 gives the final lengths.
 
 .. list-table:: Scan chains
@@ -367,7 +367,7 @@ gives the final lengths.
 
    * - Chains
      - Clock in func
-     - Flops per chain (``signoff-20``)
+     - Flops per chain (``signoff-21``)
    * - 0 to 6
      - ``core_clk``
      - 1,274 or 1,275
@@ -396,13 +396,13 @@ activity of the testbench's sustained workload. Its report
      - Value
      - Limit
    * - Total power at full activity
-     - 206.3 mW (``power_mw``, ``signoff-20``)
+     - 205.8 mW (``power_mw``, ``signoff-21``)
      -
    * - Of which the eight SRAMs
-     - 117.0 mW (``macro_power_mw``, ``signoff-20``)
+     - 117.0 mW (``macro_power_mw``, ``signoff-21``)
      -
    * - Static IR drop per rail
-     - 0.55%, 9.9 mV (``ir_drop_pct``, ``signoff-20``)
+     - 0.55%, 9.9 mV (``ir_drop_pct``, ``signoff-21``)
      - 3%
 
 The SRAMs have only a typical Liberty view, so the specification's IR-drop

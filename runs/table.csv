@@ -72,5 +72,11 @@ eco-31,4617f35,ECO stage on the layout of place-7 with buffers driving nothing r
 signoff-18,883a5ef,full sign-off of the layout of place-7 with the ECO stage of eco-31 (SIGNOFF OPEN: setup -0.198 ns at 20 engine 1 clock gate copies behind a 41-buffer chain; antenna 6; slew 6; clocks open; every SRAM read meets by 4.670 ns or more),-0.198,-3.612,0.047,0,0,893984,102724
 eco-32,5d6516a,chain patch stage on the database of eco-31 (41-buffer chain of engine 1's gate-copy enable replaced by 72 buffers in two levels; routes with 0 violations; setup +0.044 ns on the stage's extraction; antenna 7),0.044,0.000,0.045,0,0,,
 signoff-19,5d6516a,full sign-off of the database of eco-32 (stopped after the timing checks: setup and hold pass; slew 15 at ss and capacitance 1 on the patch's root net; antenna 7),,,,,,,
-eco-33,f35d085,chain patch stage with a binary tree above the leaves, a driver buffer and a diode on each new buffer (128 buffers in 8 levels; routes with 0 violations; setup +0.046 ns on the stage's extraction; slew 6; antenna 6),0.046,0.000,0.047,0,0,,
+eco-33,f35d085,chain patch stage with a binary tree above the leaves and a driver buffer and a diode on each new buffer (128 buffers in 8 levels; routes with 0 violations; setup +0.046 ns on the stage's extraction; slew 6; antenna 6),0.046,0.000,0.047,0,0,,
 signoff-20,a902985,full sign-off of the layout of place-7 with the ECO stage and the chain patch (SIGNOFF OPEN: 26 checks pass; antenna 6; slew 6; clocks open; setup +0.046 ns; every SRAM read meets by 4.671 ns or more),0.046,0.000,0.047,0,0,895364,102724
+eco-34,c70ab66,clock tree patch probes on the database of eco-33 from working copies of the stage (A: far dummies moved to the nets beside them; B: also 11 far tree buffers moved; skew 2.12 and 2.37 ns; antenna 9 and 10; timing figures of B; not signed off),-0.207,-0.690,-0.142,0,0,,
+eco-35,c70ab66,clock tree patch probes from working copies of the stage (C: far dummies removed with old guides kept; far registers moved; diodes at antenna pins; D: also 4 tree buffers moved; skew 1.92 ns after a register moved to a tile 1.5 ns earlier; antenna 1; D setup -0.401 ns at soft_ready),0.114,0.000,-0.135,0,0,,
+eco-36,c70ab66,clock tree patch stage through make with a 0.1 ns arrival window (skew 1.80 ns and insertion 5.58 ns at ss; 7 clock pins over 150 ps at tt; antenna 1; not signed off),0.113,0.000,0.032,0,0,,
+eco-37,c70ab66,clock tree patch probes with a 0.25 ns window (E) and clkbuf_16 leaves (F; skew 1.71 ns and 0.60 ns at ss and ff; insertion 5.49 ns; 2 clock pins over 150 ps at tt; antenna 1),0.182,0.000,0.045,0,0,,
+eco-38,c70ab66,clock tree patch stage of the flow on the database of eco-33 (20 dummies removed; 3 registers moved; 11 leaves resized; 0 router violations; antenna 1; skew 1.708 ns and insertion 5.487 ns at ss on the stage's extraction),0.182,0.000,0.045,0,0,,
+signoff-21,c70ab66,full sign-off of the layout of place-7 with the ECO stage and the chain patch and the clock tree patch of eco-38 (SIGNOFF OPEN: 26 checks pass; antenna 1 net; slew 6; clocks open: port skew 0.858 ns at ss and 2 clock pins over 150 ps at tt; core_clk skew 1.71 and 0.596 ns at ss and ff; every SRAM read meets by 4.671 ns or more),0.121,0.000,0.045,0,0,895276,102724
